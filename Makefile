@@ -15,8 +15,8 @@ FILES_$(TOP) := $(call rtl_files)
 BLACKBOXES_$(PARTITION) =
 BLACKBOXES_$(TOP) = $(PARTITION)
 
-.PHONY: all ci synth place views partition floorplan-check tool-versions FORCE scan-$(PARTITION) \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) power-$(level) place-$(level) timing-$(level) early-$(level) \
+.PHONY: all ci synth place views partition floorplan-check tool-versions FORCE \
+	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) power-$(level) scan-$(level) place-$(level) timing-$(level) early-$(level) \
 	  cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) picture-$(level))
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -88,9 +88,9 @@ $(BUILD)/%/power.key: FORCE
 $(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/power.key
 	$(call layout,flow/$*_power.tcl,power)
 
-# scan: the partition's flops take their scan twins after a first placement
+# scan: the flops take their scan twins, and chains are stitched after a first placement
 $(BUILD)/%/scan.key: FORCE
-	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/$*_scan.tcl constraints/$*.sdc,$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS))
+	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/scan.tcl flow/$*_scan.tcl constraints/$*.sdc,$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS))
 
 $(BUILD)/%/3_1_scan.odb: export SCAN_CHAIN_FILE = $(@D)/scan_chains.tsv
 $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/3_power.odb $(BUILD)/%/scan.key
@@ -100,7 +100,7 @@ $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/3_1_scan.odb
 	@test -f $@
 
 PLACE_INPUT_$(PARTITION) = 3_1_scan.odb
-PLACE_INPUT_$(TOP) = 3_power.odb
+PLACE_INPUT_$(TOP) = 3_1_scan.odb
 
 $(BUILD)/%/place.key: FORCE
 	$(call refresh_key,$(BUILD)/$*/$(PLACE_INPUT_$*) flow/common.tcl flow/place.tcl constraints/$*.sdc,$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*))
@@ -145,6 +145,10 @@ $(BUILD)/%/final.odb: $(BUILD)/%/7_route.odb $(BUILD)/%/final.key
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb
 	@test -f $@
 
+# netlist of the routed design, for gate-level simulation and flat timing
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb flow/netlist.tcl
+	$(call layout,flow/netlist.tcl,netlist)
+
 # gds: the kit's cell layouts merged into the routed design
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py
 	python3 flow/merge_gds.py --def $< --out $@ --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
@@ -186,7 +190,7 @@ views: $(PARTITION_VIEWS)
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval power-$(level): $(BUILD)/$(level)/3_power.odb))
-scan-$(PARTITION): $(BUILD)/$(PARTITION)/3_1_scan.odb
+$(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/3_1_scan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_place.odb))
 $(foreach level,$(LEVELS),$(eval timing-$(level): $(BUILD)/$(level)/reports/place_timing.txt))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/5_cts.odb))

@@ -33,6 +33,10 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # shift mode: test_mode passes the reset pins through the synchronizers
     set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "layout"} {
+    # layout: test_mode as in functional mode, and scan_en left free so
+    # that hold repair covers the shift paths too
+    set_case_analysis 0 [get_ports test_mode]
 } else {
     # functional mode: scan_en is tied low by the chip outside test
     set_case_analysis 0 [get_ports scan_en]
@@ -79,12 +83,16 @@ set_input_delay {*}$core -max $tsu_budget $tsu_inputs
 set_input_delay {*}$core -min 0 $tsu_inputs
 
 # scan data on core_clk
-# In functional mode the scan pins still reach the data pins of the scan
-# flops, so they keep half a core period rather than going untimed.
-set scan_budget [expr {$mode eq "shift" ? 3000 : 435}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
+# In functional mode the scan pins still reach the scan flops and the last
+# lockup latches, so they stay timed. scan_in keeps half a core period. The
+# last lockup latch opens on the falling edge, so scan_out leaves 100 ps
+# outside, which the chip's test multiplexer can take since it passes
+# scan_out only in test.
+set scan_in_budget [expr {$mode eq "shift" ? 3000 : 435}]
+set scan_out_budget [expr {$mode eq "shift" ? 3000 : 100}]
+set_input_delay {*}$core -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # The scan links into the partitions carry no data in functional mode: a

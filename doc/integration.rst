@@ -71,6 +71,29 @@ synchronizers, and ``scan_en`` drives the clock gates' test enables. The
 modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
 at 1, both clocks at 100 MHz).
 
+Scan
+----
+
+Each level has eight chains, stitched after a first placement in slices of
+the die from west to east. The flops are ASAP7 scan flops with an inverting
+output, so the data inverts at every flop. The four reset synchronizer flops
+have an asynchronous reset and no scan twin, so each takes its scan data
+through an AND-OR multiplexer on ``scan_en``. A synchronizer's two stages are
+neighbours in their chain, first stage first.
+
+Chain ``k`` of the top runs from ``scan_in[k]`` through the top's ``hclk``
+flops, a lockup latch, the top's ``core_clk`` flops, a lockup latch, and then
+chain ``k`` of ``u_port0`` to ``u_port5`` in port order, each followed by a
+lockup latch, to ``scan_out[k]``. The lockup latches (DLLx1, open while their
+clock is low) take the data half a cycle after it was launched, so the skew
+between the top's tree and a partition's own tree can't break hold, and they
+add no shift cycle. The order of every chain is written to
+``build/<level>/scan_chains.tsv``.
+
+In ``func``, the last lockup latch drives ``scan_out`` from the falling edge
+of ``core_clk``, so the top leaves 100 ps outside for it. The chip's test
+multiplexer passes ``scan_out`` only in test.
+
 Supplies
 --------
 

@@ -69,7 +69,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.435]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -95,3 +95,8 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan segments on different clock trees: after the top's hclk and core_clk segments and after each partition's chain"
