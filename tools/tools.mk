@@ -22,4 +22,7 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
+# scan shift: the routed netlists start from X and run without their cells' timing
+SCAN_SIM_RUN = $(SIM_RUN) --threads 4 --timescale 1ns/1ps -nospecify --top scan_shift_tb
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
