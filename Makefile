@@ -15,7 +15,7 @@ FILES_$(TOP) := $(call rtl_files)
 BLACKBOXES_$(PARTITION) =
 BLACKBOXES_$(TOP) = $(PARTITION)
 
-.PHONY: all ci synth place views partition floorplan-check tool-versions FORCE \
+.PHONY: all ci signoff bumps synth place views partition floorplan-check tool-versions FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) power-$(level) scan-$(level) place-$(level) timing-$(level) early-$(level) \
 	  cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) picture-$(level))
 .DELETE_ON_ERROR:
@@ -28,6 +28,10 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),timing-$(level))
 ci:
 	bash scripts/ci.sh
+
+# both levels to GDS, sign-off on each and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # A stage is redone when the content of its inputs or settings changes: each
 # key file holds their digest and is rewritten only when that digest moves.
@@ -71,41 +75,38 @@ VIEWS_$(TOP) = $(PARTITION_VIEWS)
 layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=constraints/$*.sdc \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
 	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" \
-	IN_FILE=$< OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
+	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
 
 FLOORPLAN_SETTINGS_$(PARTITION) = $(PARTITION_UTILIZATION) $(PARTITION_STRIP) $(PARTITION_PIN_ORDER)
 FLOORPLAN_SETTINGS_$(TOP) = $(TOP_DIE) $(TOP_NOTCH)
 
-$(BUILD)/%/floorplan.key: FORCE
+$(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v $$(VIEWS_$$*) FORCE
 	$(call refresh_key,$(BUILD)/$*/synth.v flow/common.tcl flow/$*_floorplan.tcl constraints/$*.sdc $(VIEWS_$*),$(FLOORPLAN_SETTINGS_$*))
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v $(BUILD)/%/floorplan.key $$(VIEWS_$$*)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.key | $(BUILD)/%/synth.v
 	$(call layout,flow/$*_floorplan.tcl,floorplan)
 
-$(BUILD)/%/power.key: FORCE
+$(BUILD)/%/power.key: $(BUILD)/%/2_floorplan.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/2_floorplan.odb flow/common.tcl flow/$*_power.tcl,)
 
-$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/power.key
+$(BUILD)/%/3_power.odb: $(BUILD)/%/power.key | $(BUILD)/%/2_floorplan.odb
 	$(call layout,flow/$*_power.tcl,power)
 
 # scan: the flops take their scan twins, and chains are stitched after a first placement
-$(BUILD)/%/scan.key: FORCE
+$(BUILD)/%/scan.key: $(BUILD)/%/3_power.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/scan.tcl flow/$*_scan.tcl constraints/$*.sdc,$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS))
 
 $(BUILD)/%/3_1_scan.odb: export SCAN_CHAIN_FILE = $(@D)/scan_chains.tsv
-$(BUILD)/%/3_1_scan.odb: $(BUILD)/%/3_power.odb $(BUILD)/%/scan.key
+$(BUILD)/%/3_1_scan.odb: $(BUILD)/%/scan.key | $(BUILD)/%/3_power.odb
 	$(call layout,flow/$*_scan.tcl,scan)
 
 $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/3_1_scan.odb
 	@test -f $@
 
-PLACE_INPUT_$(PARTITION) = 3_1_scan.odb
-PLACE_INPUT_$(TOP) = 3_1_scan.odb
+$(BUILD)/%/place.key: $(BUILD)/%/3_1_scan.odb FORCE
+	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/place.tcl constraints/$*.sdc,$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*))
 
-$(BUILD)/%/place.key: FORCE
-	$(call refresh_key,$(BUILD)/$*/$(PLACE_INPUT_$*) flow/common.tcl flow/place.tcl constraints/$*.sdc,$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*))
-
-$(BUILD)/%/4_place.odb: $(BUILD)/%/$$(PLACE_INPUT_$$*) $(BUILD)/%/place.key
+$(BUILD)/%/4_place.odb: $(BUILD)/%/place.key | $(BUILD)/%/3_1_scan.odb
 	$(call layout,flow/place.tcl,place)
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.odb
@@ -118,31 +119,34 @@ $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/4_place.odb flow/timing.tcl cons
 STAGE_SCRIPTS = flow/common.tcl flow/corners.tcl $(LAYOUT_HOOKS) constraints/$*.sdc
 ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)
 
-$(BUILD)/%/cts.key: FORCE
+$(BUILD)/%/cts.key: $(BUILD)/%/4_place.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/4_place.odb flow/cts.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_CLOCK_BUFFER))
 
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(BUILD)/%/cts.key
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/cts.key | $(BUILD)/%/4_place.odb
 	$(call layout,flow/cts.tcl,cts,layout)
 
-$(BUILD)/%/grt.key: FORCE
+$(BUILD)/%/grt.key: $(BUILD)/%/5_cts.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/5_cts.odb flow/global_route.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(GRT_ADJUSTMENT))
 
-$(BUILD)/%/6_grt.odb: $(BUILD)/%/5_cts.odb $(BUILD)/%/grt.key
+$(BUILD)/%/6_grt.odb: $(BUILD)/%/grt.key | $(BUILD)/%/5_cts.odb
 	$(call layout,flow/global_route.tcl,grt,layout)
 
-$(BUILD)/%/route.key: FORCE
+$(BUILD)/%/route.key: $(BUILD)/%/6_grt.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/6_grt.odb flow/detail_route.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(ROUTE_ITERATIONS))
 
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_grt.odb $(BUILD)/%/route.key
+$(BUILD)/%/7_route.odb: $(BUILD)/%/route.key | $(BUILD)/%/6_grt.odb
 	$(call layout,flow/detail_route.tcl,route,layout)
 
-$(BUILD)/%/final.key: FORCE
+$(BUILD)/%/final.key: $(BUILD)/%/7_route.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/7_route.odb flow/final.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(FILL_CELLS))
 
-$(BUILD)/%/final.odb: $(BUILD)/%/7_route.odb $(BUILD)/%/final.key
+$(BUILD)/%/final.odb: $(BUILD)/%/final.key | $(BUILD)/%/7_route.odb
 	$(call layout,flow/final.tcl,final,layout)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@
+
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@
 
 # netlist of the routed design, for gate-level simulation and flat timing
@@ -186,6 +190,25 @@ $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib: $(BUILD)/$(PARTITION)/views/$(P
 
 views: $(PARTITION_VIEWS)
 
+# scan shift simulation of each level's routed netlist
+.PHONY: scan-sim-$(PARTITION) scan-sim-$(TOP)
+scan-sim-$(PARTITION): $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/scan_chains.tsv
+	SCAN_SIM="$(SCAN_SIM_RUN)" python3 scripts/scan_shift.py $(PARTITION) --build $(BUILD) $(SCAN_SIM_ARGS)
+
+scan-sim-$(TOP): $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/scan_chains.tsv $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/scan_chains.tsv
+	SCAN_SIM="$(SCAN_SIM_RUN)" python3 scripts/scan_shift.py $(TOP) --build $(BUILD) $(SCAN_SIM_ARGS)
+
+# flat timing across the partition copies, against the top's view of them
+.PHONY: flat-timing
+flat-timing: $(foreach level,$(TOP) $(PARTITION),$(BUILD)/$(level)/final.spef) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) \
+	  $(foreach corner,ss ff,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
+	LAYOUT_RUN="$(LAYOUT_RUN)" python3 scripts/flat_timing.py --level $(TOP) \
+	  --top $(BUILD)/$(TOP)/final.v --top-spef $(BUILD)/$(TOP)/final.spef --top-sdc constraints/$(TOP).sdc \
+	  --partition $(PARTITION) --partition-netlist $(BUILD)/$(PARTITION)/final.v \
+	  --partition-spef $(BUILD)/$(PARTITION)/final.spef --partition-sdc constraints/$(PARTITION).sdc \
+	  --views $(BUILD)/$(PARTITION)/views --flow-summary $(BUILD)/$(PARTITION)/reports/final_summary.txt \
+	  --copies 6 --out $(BUILD)/$(TOP)/flat
+
 # targets by level
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
@@ -207,6 +230,10 @@ floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
 # constraints and taps of each placed level against its sign-off limits
 $(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/4_place.def ; \
 	signoff run signoff/$(level).toml --early $$< --out $(BUILD)/$(level)/early))
+
+# the top's supply bumps as sign-off feed points, from its grid
+bumps: $(BUILD)/$(TOP)/4_place.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< --out signoff/$(TOP).bumps.toml
 
 tool-versions:
 	$(TOOL_VERSIONS)

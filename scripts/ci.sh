@@ -33,8 +33,8 @@ signoff_step() {
     signoff run "signoff/$level.toml" --only "$checks" --out "$BUILD/signoff/ci_${level}_function" -j "$THREADS"
 }
 
-step function-txs_port signoff_step txs_port lock,design,bench,mutants
-step function-burnet_txs signoff_step burnet_txs lock,design,bench,mutants
+step function-txs_port signoff_step txs_port lock,design,bench,coverage,mutants
+step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,mutants
 
 # the flow: the partition through routing to GDS, the top as far as it goes
 step flow-txs_port make BUILD="$BUILD" THREADS="$THREADS" partition

@@ -1,4 +1,4 @@
-include = "signoff/burnet_txs.limits.toml"
+include = ["signoff/burnet_txs.limits.toml", "signoff/burnet_txs.bumps.toml"]
 design = "design.json"
 
 [files]

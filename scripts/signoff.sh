@@ -1,0 +1,60 @@
+#!/bin/bash
+# both levels from RTL to GDS, the sign-off command on each, partition first,
+# and the project's own checks on the final layouts
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+THREADS=${THREADS:-8}
+JOBS=${SIGNOFF_JOBS:-4}
+LOGS=$BUILD/signoff_logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s), log $LOGS/$name.log"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# SIGNOFF OPEN (every miss on the pending list) exits 0 but is no sign-off,
+# so only the verdict line SIGNOFF PASS counts
+signoff_level() {
+    local level=$1
+    local report=$BUILD/signoff/$level
+    signoff run "signoff/$level.toml" --out "$report" -j "$JOBS" ${SIGNOFF_RECORD:+--record} | tee "$LOGS/$level.verdict"
+    grep -q "^SIGNOFF PASS" "$LOGS/$level.verdict"
+}
+
+layout() {
+    make BUILD="$BUILD" THREADS="$THREADS" "$@"
+}
+
+# partition, then the top on its views
+step layout-txs_port layout partition "$BUILD/txs_port/final.v"
+step signoff-txs_port signoff_level txs_port
+step layout-burnet_txs layout gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
+step signoff-burnet_txs signoff_level burnet_txs
+
+# the project's own checks
+step scan-sim-txs_port layout scan-sim-txs_port
+step scan-sim-burnet_txs layout scan-sim-burnet_txs
+step reset-checks bash tools/reset_checks.sh
+step flat-timing layout flat-timing
+step slvt python3 scripts/slvt_share.py "$BUILD/txs_port/final.def" "$BUILD/burnet_txs/final.def"
+step floorplan python3 scripts/check_floorplan.py --build "$BUILD" txs_port burnet_txs
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
