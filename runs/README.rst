@@ -52,6 +52,15 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0
      - 20,486
+   * - S02
+     - txs_port
+     - full sign-off on R03, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +13.1
+     -
+     - 0
+     - 20,486
    * - R04
      - burnet_txs
      - placement
