@@ -1,7 +1,11 @@
 # clock tree with bounds on skew and on the slew at the clock pins, and
-# copies of the clock gates beside their registers
-proc build_clock_tree {max_skew max_slew} {
-    clock_tree_synthesis -max_skew $max_skew -max_sink_slew $max_slew -clone_clock_gates
+# copies of the clock gates beside their registers; given nets, only their trees
+proc build_clock_tree {max_skew max_slew {nets {}}} {
+    set options [list -max_skew $max_skew -max_sink_slew $max_slew -clone_clock_gates]
+    if {[llength $nets]} {
+        lappend options -clk_nets $nets
+    }
+    clock_tree_synthesis {*}$options
 }
 
 # electrical repair that also buffers ports under case analysis, such as the
