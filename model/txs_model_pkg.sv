@@ -11,6 +11,7 @@ package txs_model_pkg;
   localparam int MAX_WORLDS = 64;
   localparam int WATCH_SLOTS = 4;
   localparam int CORE_WAIT_LIMIT = 200;
+  localparam longint ARM_POP_SLACK = 200;
 
   // context bits 120:0, reserved bits 127:121 kept out
   typedef struct packed {
@@ -518,6 +519,7 @@ package txs_model_pkg;
     realtime         arm_finished_at;
     bit              arm_open;
     longint          arm_command;
+    longint          arm_done;
     bit              reads_in_arming [int];
     int              reads_begun [int];
     read_request_t   reads [$];
@@ -533,6 +535,7 @@ package txs_model_pkg;
       arm_finished_at = 0;
       arm_open = 0;
       arm_command = 0;
+      arm_done = 0;
     endfunction
 
     function void core_reset();
@@ -548,12 +551,18 @@ package txs_model_pkg;
       arm_open = 0;
     endfunction
 
+    // Arming has begun when the ARM write completes, and a lane's arming pops follow stream order at one
+    // operation in two cycles. A write that starts well after that bound for its stream misses the pop.
+    function bit arm_popped(int stream, longint start);
+      return start > arm_done + 2 * longint'(stream) + ARM_POP_SLACK;
+    endfunction
+
     // While the port arms, the write may reach the lane before or after the stream's arming pop.
     function void write_begin(int lane, int stream, stream_context_t written, longint start);
       txs_port_world early [$];
       int id = lane * 512 + stream;
       foreach (worlds[index]) begin
-        if (arm_open) begin
+        if (arm_open && !arm_popped(stream, start)) begin
           txs_port_world twin = worlds[index].copy();
           twin.arm_with(lane, stream, written);
           twin.arm_assumed_new.push_back(id);
@@ -611,6 +620,7 @@ package txs_model_pkg;
       arm_finished_at = finished_at;
       arm_open = (command >= 0);
       arm_command = command;
+      arm_done = reference;
     endfunction
 
     function world_queue_t unique_worlds(world_queue_t list);
@@ -715,7 +725,7 @@ package txs_model_pkg;
         reads_begun[id]++;
       else
         reads_begun[id] = 1;
-      if (arm_open)
+      if (arm_open && !arm_popped(stream, start))
         reads_in_arming[id] = 1;
     endfunction
 

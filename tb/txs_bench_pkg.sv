@@ -1170,16 +1170,52 @@ package txs_bench_pkg;
         if (!trackers[port].idle())
           fail($sformatf("port %0d still running after its loop limits", port));
 
+      // bursts held up across an odd multiple of 2^34, where bit 34 of the time rises
+      for (int port = 3; port < PORTS; port++)
+        for (int lane = 0; lane < lanes; lane++)
+          context_write(port, lane, 60 + lane, make_context(8, 3, 40 + 3 * lane, 14, 1));
+      boundary = boundary + 64'h4_0000_0000;
+      load_timebase(boundary - 1850);
+      for (int port = 1; port < 5; port++)
+        arm_port(port, boundary - 250 + 20 * port);
+      for (int port = 1; port < 5; port++)
+        wait_armed(port);
+      held_across(1, 4, boundary);
+      wait_until(boundary + 1600);
+      for (int port = 1; port < 5; port++)
+        if (!trackers[port].idle())
+          fail($sformatf("port %0d still running after its loop limits", port));
+
+      // and across the 2^48 wrap
       load_timebase(wrap - 1850);
       for (int port = 3; port < PORTS; port++)
         arm_port(port, wrap - 150 + 30 * port);
       for (int port = 3; port < PORTS; port++)
         wait_armed(port);
+      held_across(3, PORTS - 1, wrap);
       wait_until(wrap + 1300 + 32 * 160);
       for (int port = 3; port < PORTS; port++)
         if (!trackers[port].idle())
           fail($sformatf("port %0d still running after its loop limits", port));
       final_checks();
+    endtask
+
+    // Hold the outputs from before a boundary until after it, so that departures timed before the boundary
+    // reach the launch queues after it.
+    task held_across(int first_port, int last_port, longint boundary);
+      wait_until(boundary - 160);
+      for (int port = first_port; port <= last_port; port++) begin
+        strict[port] = 0;
+        ready_mode[port] = READY_NEVER;
+      end
+      wait_until(boundary + 60);
+      for (int port = first_port; port <= last_port; port++)
+        ready_mode[port] = READY_RANDOM;
+      wait_until(boundary + 400);
+      for (int port = first_port; port <= last_port; port++) begin
+        check_status(port, 1, 0);
+        strict[port] = 1;
+      end
     endtask
 
     // fast and slow streams
@@ -1779,7 +1815,43 @@ package txs_bench_pkg;
       arm_port(2, now - 600);
       wait_armed(2);
       core_cycles(400);
+
+      late_enables();
       final_checks();
+    endtask
+
+    // Stream 10 of every lane is disabled through each arming and enabled once its arming pop has surely
+    // issued, so it must stay idle with its written counts until the port is armed again.
+    task late_enables();
+      int stream = 10;
+      for (int port = 0; port < PORTS; port++)
+        for (int lane = 0; lane < lanes; lane++)
+          context_write(port, lane, stream, make_context(8, 0, 8, 0, 0));
+      for (int port = 0; port < PORTS; port++) begin
+        arm_port(port, now + 1600);
+        core_cycles(250);
+        for (int lane = 0; lane < lanes; lane++) begin
+          stream_context_t enabled = make_context(12 + lane, 2, 70 + 9 * port, 0, 1);
+          enabled.frames_sent = 1;
+          enabled.bursts_sent = 16'(16'h0A00 + 16 * port + lane);
+          context_write(port, lane, stream, enabled);
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        wait_armed(port);
+        strict[port] = 1;
+      end
+      core_cycles(300);
+      for (int port = 0; port < PORTS; port++)
+        for (int lane = 0; lane < lanes; lane++)
+          context_check(port, lane, stream);
+
+      // every lane's stream 10 taken in by the next arming
+      for (int port = 0; port < PORTS; port++)
+        arm_port(port, now + 1600);
+      for (int port = 0; port < PORTS; port++)
+        wait_armed(port);
+      core_cycles(600);
     endtask
 
     // resets in mid-traffic

@@ -236,6 +236,21 @@ module txs_model_tb;
       endcase
     end
 
+    // enables while the port arms, with the ARM command completing at 160
+    for (int variant = 0; variant < 2; variant++) begin
+      tracker = new(0, 2);
+      tracker.write_begin(1, 3, make_context(8, 1, 70, 0, 0), 0);
+      tracker.write_end(1, 3, 0);
+      tracker.arm_end(35'd2000, 160, 0, 100);
+      tracker.write_begin(1, 3, make_context(8, 1, 50, 0, 1), variant == 0 ? 200 : 600);
+      tracker.write_end(1, 3, variant == 0 ? 300 : 700);
+      words = '{make_departure(1, 3, 2050, 1, 0)};
+      if (variant == 0)
+        expect_sequence(tracker, "enable that may precede its stream's arming pop", words);
+      else
+        feed(tracker, "enable after its stream's arming pop surely issued (must be refused)", words, 0, 0);
+    end
+
     // refused gaps
     settings = make_context(4, 1, 100, 0, 1);
     $display("gap 4 enabled allowed %0d, gap 4 disabled allowed %0d, gap 8 enabled allowed %0d",
