@@ -66,13 +66,13 @@ export LIBS_SS := $(LIBS_SS)
 export LIBS_FF := $(LIBS_FF)
 export MACRO_LIBS := $(MACRO_LIBS)
 export DONT_USE_CELLS PARTITION_UTILIZATION PARTITION_STRIP PARTITION_PIN_ORDER TOP_DIE TOP_NOTCH PLACE_DENSITY SCAN_CHAINS
-export CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS GRT_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
+export CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_CELLS GRT_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 export LAYOUT_DONT_USE LAYOUT_EFFORT LAYOUT_HOOKS
 
 PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib
 VIEWS_$(TOP) = $(PARTITION_VIEWS)
 
-layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=constraints/$*.sdc \
+layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=constraints/$*.sdc HOLD_MARGIN=$(HOLD_MARGIN_$*) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
 	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" \
 	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
@@ -117,7 +117,7 @@ $(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/4_place.odb flow/timing.tcl cons
 
 # clock tree, routing and the final layout, timed at the slow and fast corners
 STAGE_SCRIPTS = flow/common.tcl flow/corners.tcl $(LAYOUT_HOOKS) constraints/$*.sdc
-ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)
+ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN_$*) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)
 
 $(BUILD)/%/cts.key: $(BUILD)/%/4_place.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/4_place.odb flow/cts.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_CLOCK_BUFFER))
@@ -153,10 +153,12 @@ $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 $(BUILD)/%/final.v: $(BUILD)/%/final.odb flow/netlist.tcl
 	$(call layout,flow/netlist.tcl,netlist)
 
-# gds: the kit's cell layouts merged into the routed design
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py
-	python3 flow/merge_gds.py --def $< --out $@ --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --lyt $(KLAYOUT_TECH) > $(@D)/reports/gds.log 2>&1
+# gds: the kit's cell layouts, and the partition's at the top, merged into the routed design
+BLOCK_GDS_$(TOP) = $(BUILD)/$(PARTITION)/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py $$(BLOCK_GDS_$$*)
+	python3 flow/merge_gds.py --def $< --out $@ --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(VIEWS_$*)) \
+	  --gds $(CELL_GDS) $(BLOCK_GDS_$*) --allow-empty '$(GDS_ALLOW_EMPTY)' --lyt $(KLAYOUT_TECH) > $(@D)/reports/gds.log 2>&1
 
 # picture of the routed layout
 define picture_rule

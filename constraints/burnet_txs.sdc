@@ -100,14 +100,17 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # their functional inputs, which the partition's sign-off RTL check proves
 # with scan_en at 0. Shift mode times these links in full.
 if {$mode ne "shift"} {
-    set_false_path -to [get_pins {u_port*/scan_in[*]}]
+    set_false_path -through [get_pins {u_port*/scan_in[*]}]
 }
 
 # resets
 # Both resets are asserted asynchronously and released through the two-flop
 # synchronizers, so only the path into the synchronizers is bounded, to one
-# period of the faster clock, and hold is not checked there.
-set_max_delay -ignore_clock_latency 869.5 -from [get_ports {core_rst_n hresetn}]
+# period of the faster clock, and hold is not checked there. In shift mode
+# test_mode passes the pins straight to the registers' resets, and the tester
+# changes them only between shifts, so they are bounded to one shift period.
+set reset_bound [expr {$mode eq "shift" ? 10000 : 869.5}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n hresetn}]
 # asynchronous reset inputs: hold is left to the synchronizers
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 

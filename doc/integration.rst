@@ -81,8 +81,9 @@ have an asynchronous reset and no scan twin, so each takes its scan data
 through an AND-OR multiplexer on ``scan_en``. A synchronizer's two stages are
 neighbours in their chain, first stage first.
 
-Chain ``k`` of the top runs from ``scan_in[k]`` through the top's ``hclk``
-flops, a lockup latch, the top's ``core_clk`` flops, a lockup latch, and then
+Chain ``k`` of the top runs from ``scan_in[k]`` through the top's
+``core_clk`` flops, a lockup latch, the top's ``hclk`` flops, a lockup latch,
+and then
 chain ``k`` of ``u_port0`` to ``u_port5`` in port order, each followed by a
 lockup latch, to ``scan_out[k]``. The lockup latches (DLLx1, open while their
 clock is low) take the data half a cycle after it was launched, so the skew

@@ -519,14 +519,34 @@ channel, 2 and 3 in the middle and 4 and 5 in the eastern) to the output
 stages at the south edge. Top signals use M1 to M7 and may cross partitions on
 M7. Partitions use M1 to M6. M8 and M9 carry the top's power grid.
 
+Each port's output stage is fenced at its channel's mouth, in the half of the
+channel on its side and the 10 um margin under the partition beside it,
+60 um wide, with the port's departure pins along that stretch of the south
+edge. The rest of the top's logic is placed freely in the strip. Fences for
+the launch queues, the timebase and the bridge held the logic between them
+out of the strip, and global routing then overflowed at the notch's corner
+and in the middle channel. The channels above the output stages are kept
+free of other logic, and the margins beside the partitions away from the
+strip have no rows, so that the placer cannot spread the corner's logic
+where wires cannot reach it.
+
 Clocking
 --------
 
 ``core_clk`` clocks everything but the AHB-Lite slave and the fabric side of
 the bridge, which run on ``hclk``. Each partition has its own tree from its
-``core_clk`` pin, with the SRAM clock pins on the register tree. The top's tree
-drives the partitions' clock pins and the top's own registers. In ``shift``
-both clocks run at 100 MHz and the chains shift with ``scan_en`` at 1.
+``core_clk`` pin, with the SRAM clock pins on the register tree. The top's
+``core_clk`` pin is on the notch's west edge, at the inner corner, which is
+the middle of its sinks. A tree from the west edge took over 500 ps to reach
+the far channels.
+
+The top has two trees on ``core_clk``: one for its own registers and one that
+reaches the six partitions' clock pins at the same time. A partition's own
+tree adds about 316 ps at SS (the mean of the shortest and longest clock tree
+paths in its timing view), so the root of the earlier of the two trees is
+delayed until the partitions' registers and the top's are clocked together.
+In ``shift`` both clocks run at 100 MHz and the chains shift with ``scan_en``
+at 1.
 
 Budgets
 -------

@@ -140,68 +140,133 @@ proc fence {block name boxes insts} {
     }
 }
 
-# output stages at the mouths of the channels
-# Each port's output stage holds its departure flops at the south pins, where
-# dep<k>_ready reaches the load enables within the port budget, so the cells
-# of both ports of a channel are fenced into its bottom end.
-set stage_depth 40.0
-set stages {}
+# cells that synthesis left without a module's name join the fence whose
+# cells alone they connect to, so that a unit's logic stays beside its flops.
+# A named cell outside every fence holds its neighbours out.
+proc grow_fences {block members rounds} {
+    set owner [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^_\d+_$} [$inst getName]]} {
+            dict set owner [$inst getName] ""
+        }
+    }
+    dict for {name insts} $members {
+        foreach inst $insts {
+            dict set owner [$inst getName] $name
+        }
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            set inst_name [$inst getName]
+            if {[dict exists $owner $inst_name] || ![regexp {^_\d+_$} $inst_name]} continue
+            set seen [dict create]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > 16} continue
+                foreach pin $pins {
+                    set other [[$pin getInst] getName]
+                    if {[dict exists $owner $other]} {
+                        dict set seen [dict get $owner $other] 1
+                    }
+                }
+            }
+            if {[dict size $seen] == 1 && ![dict exists $seen ""]} {
+                lappend joined [list $inst [dict keys $seen]]
+            }
+        }
+        if {![llength $joined]} break
+        foreach entry $joined {
+            lassign $entry inst name
+            dict set owner [$inst getName] $name
+            dict lappend members $name $inst
+        }
+    }
+    return $members
+}
+
+# output stages by port
+set members [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_output_stage\.} [$inst getName] -> port]} {
-        dict lappend stages [expr {$port / 2}] $inst
+        dict lappend members output_stage_$port $inst
     }
 }
-if {[dict size $stages] != 3} {
-    error "expected the output stages of three channels, found [dict size $stages]"
+if {[dict size $members] != 6} {
+    error "expected six output stages, found [lsort [dict keys $members]]"
 }
-dict for {index insts} $stages {
-    lassign [lindex $channels $index] channel_west channel_east
-    fence $block output_stages_$index [list [list $channel_west $core_inset $channel_east $stage_depth]] $insts
+set named_count [tcl::mathop::+ {*}[lmap {name insts} $members { llength $insts }]]
+set members [grow_fences $block $members 8]
+set grown_count [tcl::mathop::+ {*}[lmap {name insts} $members { llength $insts }]]
+puts [format "floorplan: %d named cells of the output stages, %d with their logic" $named_count $grown_count]
+
+# output stages at the mouths of the channels
+# Each port's output stage holds its departure flops at the south pins, where
+# dep<k>_ready reaches the load enables within the port budget. The even port
+# of a channel is fenced into the margin under the partition west of its
+# mouth, the odd port into the margin east of it, where wires can run along
+# the edge, and the channel itself carries only their links. With both
+# stages in the channel's bottom, the router could not finish there. The rest
+# of the top's logic is placed freely: fences for the launch queues, the
+# timebase and the bridge kept the logic between them out of the strip, and
+# global routing then overflowed.
+set stage_density 0.35
+set stage_spans {}
+for {set port 0} {$port < 6} {incr port} {
+    lassign [lindex $channels [expr {$port / 2}]] channel_west channel_east
+    set insts [dict get $members output_stage_$port]
+    set wing [expr {max(40.0, [cells_area $insts] / $stage_density / ($edge_margin - $core_inset))}]
+    if {$port % 2 == 0} {
+        set span [list [expr {$channel_west - $wing}] $channel_west]
+    } else {
+        set span [list $channel_east [expr {$channel_east + $wing}]]
+    }
+    lassign $span low high
+    fence $block output_stage_$port [list [list $low $core_inset $high $edge_margin]] $insts
+    lappend stage_spans $span
 }
 
-# launch queues in the strip beside the notch's inner corner
-# Each port's queue gets its own slot of the strip, in port order from west
-# to east, so that ports 4 and 5 sit nearest the eastern channel. The
-# timebase sits under the notch, between its pins and the queues. The fences
-# in the strip are sized to their cells at half density.
-set fence_density 0.5
-set strip_height [expr {$strip_high - $strip_low}]
-set queues {}
-set timebase {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_launch_queue\.} $name -> port]} {
-        dict lappend queues $port $inst
-    } elseif {[string match u_timebase.* $name]} {
-        lappend timebase $inst
+# the channels carry only the links to the output stages, so the placer
+# keeps other logic out, though repair may still put buffers there
+foreach channel $channels {
+    lassign $channel channel_west channel_east
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu $channel_west] [ord::microns_to_dbu $core_inset] \
+        [ord::microns_to_dbu $channel_east] [ord::microns_to_dbu $strip_low]]
+    $blockage setSoft
+}
+
+# margins beside the partitions away from the strip have no rows
+# The placer spread the crowded corner's logic up the margin between port 5
+# and the notch, and global routing could not reach it there.
+proc limit_rows {block y_low y_high x_low x_high} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y_low || [$box yMax] > $y_high} continue
+        set site [$row getSite]
+        set name [$row getName]
+        lassign [$row getOrigin] row_x row_y
+        set orientation [$row getOrient]
+        set spacing [$row getSpacing]
+        set first [expr {max(0, ($x_low - $row_x + $spacing - 1) / $spacing)}]
+        set last [expr {min([$row getSiteCount], ($x_high - $row_x) / $spacing)}]
+        odb::dbRow_destroy $row
+        if {$last > $first} {
+            odb::dbRow_create $block $name $site [expr {$row_x + $first * $spacing}] $row_y $orientation HORIZONTAL \
+                [expr {$last - $first}] $spacing
+        }
     }
 }
-if {[dict size $queues] != 6 || ![llength $timebase]} {
-    error "expected six launch queues and a timebase"
-}
-set east $notch_x
-foreach port [lsort -integer -decreasing [dict keys $queues]] {
-    set insts [dict get $queues $port]
-    set width [expr {[cells_area $insts] / $fence_density / $strip_height}]
-    fence $block launch_queue_$port [list [list [expr {$east - $width}] $strip_low $east $strip_high]] $insts
-    set east [expr {$east - $width}]
-}
-set under_notch [expr {$notch_y - 0.54 - $strip_low}]
-set width [expr {max(20.0, [cells_area $timebase] / $fence_density / $under_notch)}]
-fence $block timebase [list [list $notch_x $strip_low [expr {$notch_x + $width}] [expr {$notch_y - 0.54}]]] $timebase
-
-# ahb-lite slave and both halves of the bridge at the strip's west end
-# The core half decodes the fabric half's held request directly, so the two
-# stand together to keep the crossing within its bound.
-set bridge [lmap inst [$block getInsts] {
-    if {![regexp {^u_(ahb_slave|bridge_fabric|bridge_core)\.} [$inst getName]]} continue
-    set inst
-}]
-if {![llength $bridge]} {
-    error "no cells of the ahb-lite slave or the bridge found"
-}
-set width [expr {[cells_area $bridge] / $fence_density / $strip_height}]
-fence $block bridge [list [list $core_inset $strip_low [expr {$core_inset + $width}] $strip_high]] $bridge
+set part_east [[[$block findInst u_port5] getBBox] xMax]
+set south_east [[[$block findInst u_port3] getBBox] xMax]
+set dbu_strip_high [ord::microns_to_dbu $strip_high]
+set dbu_north [ord::microns_to_dbu [expr {$die_height - $edge_margin}]]
+set dbu_top [ord::microns_to_dbu $die_height]
+limit_rows $block $dbu_strip_high $dbu_north [ord::microns_to_dbu $edge_margin] $part_east
+limit_rows $block $dbu_north $dbu_top 0 0
+limit_rows $block 0 [ord::microns_to_dbu $notch_y] 0 $south_east
 
 proc port_bits {patterns} {
     set names {}
@@ -216,13 +281,29 @@ proc port_bits {patterns} {
     lsort -dictionary -unique $names
 }
 
-# spreads pins over a stretch of one edge, in the order given
+# nearest routing track of a layer, across the given axis
+proc on_track {layer axis value} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set target [ord::microns_to_dbu $value]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    microns $best
+}
+
+# spreads pins over a stretch of one edge, in the order given, each on a
+# track of its layer, since the router reaches a pin off its track only by a
+# wrong-way wire
 proc place_row {bits layer axis fixed from to} {
     set count [llength $bits]
     set pitch [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
     set index 0
     foreach bit $bits {
-        set along [expr {$from + $index * $pitch}]
+        set along [on_track $layer $axis [expr {$from + $index * $pitch}]]
         if {$axis eq "x"} {
             place_pin -pin_name $bit -layer $layer -location [list $along $fixed] -pin_size {0.024 0.6}
         } else {
@@ -232,7 +313,7 @@ proc place_row {bits layer axis fixed from to} {
     }
 }
 
-# west edge: ahb-lite slave beside the strip, then clocks, resets and test
+# west edge: ahb-lite slave beside the strip, then resets and test
 set west {}
 foreach group {hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready ahb_haddr
                ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata} {
@@ -240,23 +321,24 @@ foreach group {hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst 
 }
 place_row $west M4 y 0.3 [expr {$strip_middle - 40}] [expr {$strip_middle + 40}]
 set test {}
-foreach group {core_clk core_rst_n scan_en test_mode scan_in scan_out} {
+foreach group {core_rst_n scan_en test_mode scan_in scan_out} {
     lappend test {*}[port_bits $group]
 }
 place_row $test M4 y 0.3 [expr {$strip_middle - 60}] [expr {$strip_middle - 45}]
 
-# notch edges: start on its west edge, the timebase on its south edge
+# notch edges: start and the core clock on its west edge, the timebase on its
+# south edge. The core clock enters at the inner corner, the middle of its
+# sinks, because a tree from the west edge took over 500 ps to reach the far
+# channels.
 place_row [port_bits tsu_start] M4 y [expr {$notch_x - 0.4}] [expr {$notch_y + 4}] [expr {$notch_y + 4}]
+place_row [port_bits core_clk] M4 y [expr {$notch_x - 0.4}] [expr {$notch_y + 12}] [expr {$notch_y + 12}]
 place_row [port_bits tsu_time] M5 x [expr {$notch_y - 0.4}] [expr {$notch_x + 4}] [expr {$notch_x + 40}]
 
-# south edge: departures in port order, two ports to each channel
-for {set port 0} {$port < 6} {incr port 2} {
-    lassign [lindex $channels [expr {$port / 2}]] channel_west channel_east
-    set bits {}
-    foreach k [list $port [expr {$port + 1}]] {
-        lappend bits {*}[port_bits [list dep${k}_valid dep${k}_ready dep${k}_data]]
-    }
-    place_row $bits M5 x 0.3 [expr {$channel_west + 1.0}] [expr {$channel_east - 1.0}]
+# south edge: departures in port order, each port over its output stage
+for {set port 0} {$port < 6} {incr port} {
+    lassign [lindex $stage_spans $port] low high
+    place_row [port_bits [list dep${port}_valid dep${port}_ready dep${port}_data]] M5 x 0.3 \
+        [expr {$low + 1.0}] [expr {$high - 1.0}]
 }
 
 set unplaced [lmap bterm [$block getBTerms] {

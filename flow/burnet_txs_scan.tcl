@@ -94,9 +94,10 @@ proc record {channel chain position name kind} {
 }
 
 # stitching
-# Each chain runs through the top's hclk flops, then its core_clk flops,
+# Each chain runs through the top's core_clk flops, then its hclk flops,
 # then the same chain of every partition in port order, with a lockup latch
-# after each segment. Each flop's QN feeds the next SI, so the data inverts at
+# after each segment. The scan inputs are timed against core_clk, so the
+# chains start on it. Each flop's QN feeds the next SI, so the data inverts at
 # every flop. The latches pass the data unchanged.
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -108,7 +109,7 @@ set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [port_net $block "scan_in\[$chain\]"]
     set position 0
-    foreach clock {hclk core_clk} {
+    foreach clock {core_clk hclk} {
         foreach unit [lindex [dict get $chains $clock] $chain] {
             foreach member $unit {
                 lassign $member inst input

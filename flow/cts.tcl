@@ -20,6 +20,20 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 
+# hardened blocks too: their flops lie behind their own tree, so each block's
+# clock pin must lead the top's flops by that tree's latency
+set clock_ports [lmap clock [all_clocks] { get_name [lindex [get_property $clock sources] 0] }]
+set block_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch -exact $clock_ports [$net getName]] < 0} continue
+        lappend block_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+
 build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 constrain_built_tree
 estimate_parasitics -placement
@@ -146,6 +160,118 @@ foreach entry $sram_buffers {
     lassign $entry buffer clock_pin tree
     puts [format "cts: %s clocked at %.1f ps against the flops' %.1f ps" \
         [[$clock_pin getInst] getName] [late_arrival $clock_pin] [lindex $tree 0]]
+}
+
+# latency of a block's own tree at the slow corner, from its timing view: the
+# mean of its shortest and longest clock tree paths at the sharpest edge
+proc block_tree_latency {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) \\x7b\\s*values\\(\"(\[0-9.\]+)" $text -> value]} {
+            error "no $kind clock tree path in $lib_file"
+        }
+        lappend paths $value
+    }
+    expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}
+}
+
+# blocks on a tree of their own
+# The blocks' clock pins get a tree of their own from the clock's root, which
+# reaches them all at about the same time. Delay then goes at the root of
+# whichever tree is early, so that the blocks' flops, behind their own tree,
+# are clocked with the top's.
+proc mean_arrival {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { late_arrival $iterm }]] / [llength $iterms]}
+}
+
+# buffers in series at a tree's root until its sinks come as late as asked
+proc delay_root {block root_input sinks wanted name} {
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set index 0
+    while {[mean_arrival $sinks] < $wanted - 10.0 && $index < 40} {
+        set net [$root_input getNet]
+        set buffer [odb::dbInst_create $block $master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_net_$index]
+        $output setSigType CLOCK
+        set location [[$root_input getInst] getLocation]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [input_iterm $buffer] connect $net
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            }
+        }
+        $root_input connect $output
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        incr index
+    }
+    return $index
+}
+
+if {[llength $block_clocks]} {
+    set block_lead [block_tree_latency [lindex $::env(BLOCK_LIBS) 0]]
+    set root [lindex $block_clocks 0 1]
+    set root_pin [lindex [[lindex [$root getBTerms] 0] getBPins] 0]
+    set root_box [$root_pin getBBox]
+    set buffer [odb::dbInst_create $block $sram_buffer block_clock_root]
+    set net [odb::dbNet_create $block block_clock]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    [input_iterm $buffer] connect $root
+    set block_pins {}
+    foreach entry $block_clocks {
+        lassign $entry clock_pin clock_root
+        if {$clock_root ne $root} {
+            error "blocks on more than one clock"
+        }
+        $clock_pin connect $net
+        lappend block_pins $clock_pin
+    }
+    $buffer setLocation [expr {[$root_box xMax] + [ord::microns_to_dbu 2.0]}] [$root_box yMin]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    detailed_placement
+    build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) block_clock
+    constrain_built_tree
+    estimate_parasitics -placement
+
+    set flops [lindex [tree_nets $root] 0]
+    set pins [mean_arrival $block_pins]
+    puts [format "cts: blocks' pins at %.1f ps, their flops at about %.1f ps, the top's flops at %.1f ps" \
+        $pins [expr {$pins + $block_lead}] $flops]
+    if {$pins + $block_lead < $flops} {
+        set added [delay_root $block [input_iterm $buffer] $block_pins [expr {$flops - $block_lead}] block_clock_delay]
+    } else {
+        set tree_inputs {}
+        foreach iterm [$root getITerms] {
+            if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+                lappend tree_inputs $iterm
+            }
+        }
+        if {[llength $tree_inputs] != 1} {
+            error "the register tree has [llength $tree_inputs] roots"
+        }
+        set wanted [expr {$pins + $block_lead}]
+        set added [delay_root $block [lindex $tree_inputs 0] [list [lindex $tree_inputs 0]] \
+            [expr {[late_arrival [lindex $tree_inputs 0]] + $wanted - $flops}] register_clock_delay]
+    }
+    set flops [lindex [tree_nets $root] 0]
+    set pins [mean_arrival $block_pins]
+    puts [format "cts: %d delay buffers; blocks' pins at %.1f ps, their flops at about %.1f ps, the top's flops at %.1f ps" \
+        $added $pins [expr {$pins + $block_lead}] $flops]
+    foreach clock_pin $block_pins {
+        puts [format "cts: %s clocked at %.1f ps" [[$clock_pin getInst] getName] [late_arrival $clock_pin]]
+    }
 }
 report_stage cts_tree
 

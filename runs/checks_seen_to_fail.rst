@@ -23,3 +23,20 @@ Each of the project's own checks was run once on a bad input to see it fail.
    * - Reset checks (tools/reset_checks.sh)
      - the X-check bench written for the earlier reset behaviour of the slave
      - exit 1
+   * - Scan shift simulation (scripts/scan_shift.py)
+     - a copy of the partition's routed netlist with the scan input of one
+       flop of chain 3 reconnected to the flop before its neighbour, and a
+       copy with that scan input tied low
+     - chain 3: length 1121 against 1122 and the wrong polarity (1203
+       mismatches), then no length found (1181 mismatches); 7 passed,
+       1 failed, exit 1 both times
+   * - Flat timing (scripts/flat_timing.py)
+     - the partition's constraints with the period cut to 700 ps, and the
+       top's SPEF left out
+     - setup -158.74 ps at SS and -15.13 ps at FF, 3 passed, 10 failed;
+       then "missing input", 0 passed, 1 failed; exit 1 both times
+   * - Floorplan, the top's scan chains (scripts/check_floorplan.py)
+     - the top's chain file with the lockup latch after u_port1 left out
+       of chain 0
+     - gaps in chain 0, 7 lockup latches, u_port1 left and u_port2 entered
+       without a latch, one latch on no chain; 30 passed, 1 failed, exit 1

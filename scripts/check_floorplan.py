@@ -17,6 +17,8 @@ TOP = "burnet_txs"
 MACRO_HALO = 1.0
 CHANNEL_MAX = 12.0
 EDGE_MARGIN = 10.0
+# departure pins may spread under the partitions beside their channel
+DEPARTURE_WING = 60.0
 SITE_WIDTH = 0.054
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # DEF orientations by their usual names
@@ -171,12 +173,6 @@ def common_checks(report, level, design, sizes, settings, max_signal, max_supply
     report.check(level, "supply_layers", not supply_high and bool(design.special_layers),
                  f"grid on {sorted(design.special_layers) or 'nothing'}, above {max_supply}: {supply_high or 'none'}")
 
-    if level == PARTITION:
-        return
-    if design.scan_chains:
-        report.check(level, "scan_chains", True, "scan chains present; their order is not yet judged here")
-    else:
-        report.skip(level, "scan_chains", "no chain is stitched at this stage of the flow")
 
 
 def check_scan_chains(report, design, path, count):
@@ -201,6 +197,60 @@ def check_scan_chains(report, design, path, count):
                  and set(stitched) == flops and not twice and not plain,
                  f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops; {len(flops)} scan flops placed, "
                  f"{len(set(stitched) ^ flops)} on no chain or unknown, {twice} twice, {len(plain)} flops without scan")
+
+
+def check_top_chains(report, design, path, count, partitions):
+    """The top's chains: every scan flop once, its two clocks' segments, then every partition in port order,
+    with a lockup latch after each segment."""
+    level = TOP
+    try:
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+    except OSError as error:
+        report.check(level, "scan_chains", False, f"cannot read {path}: {error}")
+        return
+    chains = {}
+    for row in rows:
+        if len(row) != 4 or row[3] not in ("flop", "latch", "partition"):
+            report.check(level, "scan_chains", False, f"line not understood in {path}: {row}")
+            return
+        chains.setdefault(int(row[0]), []).append((int(row[1]), row[2], row[3]))
+    problems = []
+    if sorted(chains) != list(range(count)):
+        problems.append(f"chains {sorted(chains)}, expected 0 to {count - 1}")
+    flop_counts = []
+    for k, entries in sorted(chains.items()):
+        entries.sort()
+        if [p for p, _, _ in entries] != list(range(len(entries))):
+            problems.append(f"chain {k} has gaps in its positions")
+        kinds = [kind for _, _, kind in entries]
+        order = [name for _, name, kind in entries if kind == "partition"]
+        if order != partitions:
+            problems.append(f"chain {k} passes the partitions as {order}")
+        if kinds.count("latch") != 2 + len(partitions):
+            problems.append(f"chain {k} has {kinds.count('latch')} lockup latches")
+        for index, kind in enumerate(kinds):
+            if kind == "partition" and (index == 0 or kinds[index - 1] != "latch"):
+                problems.append(f"chain {k} enters {entries[index][1]} without a lockup latch")
+            if kind == "partition" and (index + 1 >= len(kinds) or kinds[index + 1] != "latch"):
+                problems.append(f"chain {k} leaves {entries[index][1]} without a lockup latch")
+        flop_counts.append(kinds.count("flop"))
+    stitched = [name for entries in chains.values() for _, name, kind in entries if kind == "flop"]
+    latches = {name for entries in chains.values() for _, name, kind in entries if kind == "latch"}
+    scan_flops = {c[0] for c in design.components if c[1].startswith("SDFH") or c[1].startswith("DFFASR")}
+    plain = [c[0] for c in design.components if re.match(r"(DFF|DHL|SDFL)", c[1]) and not c[1].startswith("DFFASR")]
+    placed_latches = {c[0] for c in design.components if c[1].startswith("DLL")}
+    twice = len(stitched) - len(set(stitched))
+    if set(stitched) != scan_flops:
+        problems.append(f"{len(set(stitched) ^ scan_flops)} scan flops on no chain or unknown")
+    if twice or plain or latches != placed_latches:
+        problems.append(f"{twice} flops twice, {len(plain)} flops without scan, "
+                        f"{len(latches ^ placed_latches)} latches not on a chain or unknown")
+    if flop_counts and max(flop_counts) - min(flop_counts) > 0.01 * max(flop_counts):
+        problems.append(f"the top's segments range from {min(flop_counts)} to {max(flop_counts)} flops")
+    report.check(level, "scan_chains", not problems,
+                 "; ".join(problems) or f"{len(chains)} chains of {min(flop_counts)} to {max(flop_counts)} top flops, "
+                 f"each through {len(partitions)} partitions in port order with {2 + len(partitions)} lockup latches")
 
 
 def utilization(design, sizes):
@@ -284,9 +334,11 @@ def check_partition(report, design, sizes, settings, build):
                  f"groups west to east as {' '.join(order) or 'no order set'}; missing {missing or 'none'}, unlisted {stray or 'none'}, in order: {ordered}")
 
 
-def check_top(report, design, sizes, settings):
+def check_top(report, design, sizes, settings, build):
     level = TOP
     common_checks(report, level, design, sizes, settings, "M7", "M9")
+    check_top_chains(report, design, os.path.join(build, TOP, "scan_chains.tsv"), int(settings["SCAN_CHAINS"]),
+                     [f"u_port{k}" for k in range(6)])
 
     die = design.die
     width = die[2] - die[0]
@@ -401,13 +453,13 @@ def check_top(report, design, sizes, settings):
             problems.append(f"dep{k} off the south edge")
         if len(channels) == 3:
             west_x, east_x = channels[k // 2]
-            if xs and (min(xs) < west_x or max(xs) > east_x):
-                problems.append(f"dep{k} outside its channel")
+            if xs and (min(xs) < west_x - DEPARTURE_WING or max(xs) > east_x + DEPARTURE_WING):
+                problems.append(f"dep{k} further than {DEPARTURE_WING} um from its channel")
         if xs:
             spans.append((min(xs), max(xs)))
     if len(spans) == 6 and any(spans[i][1] >= spans[i + 1][0] for i in range(5)):
         problems.append("departure groups not in port order")
-    report.check(level, "pins_departures", not problems, "; ".join(problems) or "dep0 to dep5 on the south edge in port order, two to each channel")
+    report.check(level, "pins_departures", not problems, "; ".join(problems) or "dep0 to dep5 on the south edge in port order, two at each channel's mouth")
 
 
 def main():
@@ -438,7 +490,7 @@ def main():
             if level == PARTITION:
                 check_partition(report, design, sizes, settings, args.build)
             elif level == TOP:
-                check_top(report, design, sizes, settings)
+                check_top(report, design, sizes, settings, args.build)
             else:
                 report.check(level, "level", False, "no floorplan targets for this level")
         except (KeyError, ValueError, IndexError) as error:

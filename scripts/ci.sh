@@ -36,14 +36,19 @@ signoff_step() {
 step function-txs_port signoff_step txs_port lock,design,bench,coverage,mutants
 step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,mutants
 
-# the flow: the partition through routing to GDS, the top as far as it goes
-step flow-txs_port make BUILD="$BUILD" THREADS="$THREADS" partition
-step flow-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" timing-burnet_txs
+# the flow: both levels through routing to GDS
+step flow-txs_port make BUILD="$BUILD" THREADS="$THREADS" partition "$BUILD/txs_port/final.v"
+step flow-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" timing-burnet_txs gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
 step flow-results python3 scripts/flow_results.py --build "$BUILD" txs_port burnet_txs
 step early-txs_port make BUILD="$BUILD" early-txs_port
 step early-burnet_txs make BUILD="$BUILD" early-burnet_txs
+
+# the project's own checks on the layouts
 step floorplan python3 scripts/check_floorplan.py --build "$BUILD" txs_port burnet_txs
-step slvt python3 scripts/slvt_share.py "$BUILD/txs_port/final.def" "$BUILD/burnet_txs/4_place.def"
+step slvt python3 scripts/slvt_share.py "$BUILD/txs_port/final.def" "$BUILD/burnet_txs/final.def"
+step scan-sim-txs_port make BUILD="$BUILD" THREADS="$THREADS" scan-sim-txs_port
+step scan-sim-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" scan-sim-burnet_txs
+step flat-timing make BUILD="$BUILD" THREADS="$THREADS" flat-timing
 step reset-checks bash tools/reset_checks.sh
 
 echo "failed steps:${failures:- none}"
