@@ -84,6 +84,16 @@ foreach {check side} {setup max hold min} {
     puts $report [format "%s worst %.2f tns %.2f failing %d endpoint %s" $check $slack $total $failing $endpoint]
 }
 
+# register to register, which leaves out the ports and their budgets
+set registers [all_registers]
+foreach {check side} {setup max hold min} {
+    set worst [worst_end -path_delay $side -from $registers -to $registers]
+    if {$worst eq ""} {
+        error "no $check path between registers found"
+    }
+    puts $report [format "internal %s worst %.2f endpoint %s" $check {*}$worst]
+}
+
 # boundary of each partition copy
 foreach copy $copies {
     foreach {check side} {setup max hold min} {

@@ -29,6 +29,7 @@ LINE_PATTERNS = {
     "annotation": re.compile(r"^annotation unannotated (\d+) partial (\d+)$"),
     "check": re.compile(
         rf"^(setup|hold) worst ({NUMBER}) tns ({NUMBER}) failing (\d+) endpoint (\S+)$"),
+    "internal": re.compile(rf"^internal (setup|hold) worst ({NUMBER}) endpoint (\S+)$"),
     "boundary": re.compile(rf"^boundary (\S+) (setup|hold) ({NUMBER}) endpoint (\S+)$"),
     "boundary_none": re.compile(r"^boundary (\S+) (setup|hold) none$"),
 }
@@ -70,6 +71,9 @@ def parse_report(path):
                 fields["checks"][check] = {
                     "worst": float(worst), "tns": float(total),
                     "failing": int(failing), "endpoint": endpoint}
+            elif key == "internal":
+                check, worst, endpoint = match.groups()
+                fields.setdefault("internal", {})[check] = (float(worst), endpoint)
             elif key == "boundary":
                 copy, check, worst, endpoint = match.groups()
                 fields["boundary"].setdefault(copy, {})[check] = (float(worst), endpoint)
@@ -91,6 +95,8 @@ def parse_report(path):
     for check in ("setup", "hold"):
         if check not in fields["checks"]:
             raise ValueError(f"{path}: no '{check}' line")
+        if check not in fields.get("internal", {}):
+            raise ValueError(f"{path}: no 'internal {check}' line")
     for copy in fields["copies"]:
         for check in ("setup", "hold"):
             if fields["boundary"].get(copy, {}).get(check) is None:
@@ -254,10 +260,13 @@ def main():
                     continue
                 results[(corner, mode, netlist)] = fields
 
+    # Paths between registers are judged flat. Paths from and to the top's ports are judged in the top's
+    # own timing, as in its sign-off: a port budget counts from the mean clock arrival at the registers,
+    # and flat timing takes that mean over the partitions' registers too, so there they only stand beside.
     title = "whole chip, flat" + (" (stand-in top: placed only, no top parasitics)" if args.stand_in else "")
     lines.append(title)
-    lines.append(f"{'corner':6} {'mode':5} {'check':5} {'worst':>10} {'tns':>12} {'failing':>8}  "
-                 f"{'partial':>7}  endpoint")
+    lines.append(f"{'corner':6} {'mode':5} {'check':5} {'between registers':>17} {'all paths':>10} {'tns':>12} "
+                 f"{'failing':>8}  {'partial':>7}  endpoint of the worst between registers")
     for corner in CORNERS:
         for mode in MODES:
             fields = results.get((corner, mode, "flat"))
@@ -266,16 +275,32 @@ def main():
                 continue
             for check in ("setup", "hold"):
                 figures = fields["checks"][check]
-                ok = figures["worst"] >= 0
-                tally.record(ok, f"flat {check} at {corner.upper()} in {mode}: worst {figures['worst']:.2f} ps "
-                                 f"at {figures['endpoint']}")
-                lines.append(f"{corner.upper():6} {mode:5} {check:5} {figures['worst']:10.2f} "
-                             f"{figures['tns']:12.2f} {figures['failing']:8d}  {fields['partial']:7d}  "
-                             f"{figures['endpoint']}")
+                internal, endpoint = fields["internal"][check]
+                tally.record(internal >= 0, f"flat {check} between registers at {corner.upper()} in {mode}: "
+                                            f"worst {internal:.2f} ps at {endpoint}")
+                lines.append(f"{corner.upper():6} {mode:5} {check:5} {internal:17.2f} {figures['worst']:10.2f} "
+                             f"{figures['tns']:12.2f} {figures['failing']:8d}  {fields['partial']:7d}  {endpoint}")
             if not args.stand_in:
                 tally.record(fields["partial"] == 0,
                              f"flat at {corner.upper()} in {mode}: {fields['partial']} drivers with "
                              f"parasitics on part of their net")
+    lines.append("")
+
+    lines.append("whole chip, the top's own timing with the partition's views, ports included")
+    lines.append(f"{'corner':6} {'mode':5} {'check':5} {'worst':>10} {'tns':>12} {'failing':>8}  endpoint")
+    for corner in CORNERS:
+        for mode in MODES:
+            fields = results.get((corner, mode, "view"))
+            if fields is None:
+                lines.append(f"{corner.upper():6} {mode:5} no result")
+                tally.record(False, f"view at {corner.upper()} in {mode}: no result")
+                continue
+            for check in ("setup", "hold"):
+                figures = fields["checks"][check]
+                tally.record(figures["worst"] >= 0, f"view {check} at {corner.upper()} in {mode}: worst "
+                                                    f"{figures['worst']:.2f} ps at {figures['endpoint']}")
+                lines.append(f"{corner.upper():6} {mode:5} {check:5} {figures['worst']:10.2f} "
+                             f"{figures['tns']:12.2f} {figures['failing']:8d}  {figures['endpoint']}")
     lines.append("")
 
     lines.append("boundary of each copy, worst slack in ps through its pins: flat, the top's view, "
@@ -301,6 +326,9 @@ def main():
                     row += f" {flat_slack:9.2f} {view_entry[0]:9.2f} {flat_slack - view_entry[0]:8.2f}  "
                 lines.append(row.rstrip())
     lines.append("")
+    lines.append("Paths from and to the top's ports are judged in the top's own timing, whose port budgets count "
+                 "from its own registers as in its sign-off; flat, they count from the mean over the partitions' "
+                 "registers too, and are reported under all paths, not judged.")
     lines.append("The gaps between flat and view timing are reported, not judged. Drivers without "
                  "parasitics are reported in the session files and not judged, because the "
                  "partition's unused memory outputs have none.")
