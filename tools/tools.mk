@@ -25,4 +25,8 @@ EQUIV_RUN = $(EQUIV_TOOL) --config
 # scan shift: the routed netlists start from X and run without their cells' timing
 SCAN_SIM_RUN = $(SIM_RUN) --threads 4 --timescale 1ns/1ps -nospecify --top scan_shift_tb
 
+# gate-level runs of the top-level testbench: the netlists run without their
+# cells' timing, from a random start of the top's registers
+GATE_SIM_RUN = $(SIM_RUN) -nospecify --timescale 1ns/1ps --two-state=random:1 --two-state-module burnet_txs --top burnet_txs_tb
+
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
