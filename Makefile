@@ -200,6 +200,12 @@ scan-sim-$(PARTITION): $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/scan_
 scan-sim-$(TOP): $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/scan_chains.tsv $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/scan_chains.tsv
 	SCAN_SIM="$(SCAN_SIM_RUN)" python3 scripts/scan_shift.py $(TOP) --build $(BUILD) $(SCAN_SIM_ARGS)
 
+# the top-level testbench on the top's netlists, with the kit's cell models
+.PHONY: gate-sim-$(TOP)
+GATE_SIM_TESTS ?= config arm workload
+gate-sim-$(TOP): $(BUILD)/$(TOP)/synth.v $(BUILD)/$(TOP)/final.v
+	GATE_SIM="$(GATE_SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/gate_sim.py --build $(BUILD) --tests $(GATE_SIM_TESTS)
+
 # flat timing across the partition copies, against the top's view of them
 .PHONY: flat-timing
 flat-timing: $(foreach level,$(TOP) $(PARTITION),$(BUILD)/$(level)/final.spef) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) \

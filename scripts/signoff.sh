@@ -52,6 +52,7 @@ step scan-sim-txs_port layout scan-sim-txs_port
 step scan-sim-burnet_txs layout scan-sim-burnet_txs
 step reset-checks bash tools/reset_checks.sh
 step flat-timing layout flat-timing
+step gate-sim-burnet_txs layout gate-sim-burnet_txs
 step slvt python3 scripts/slvt_share.py "$BUILD/txs_port/final.def" "$BUILD/burnet_txs/final.def"
 step floorplan python3 scripts/check_floorplan.py --build "$BUILD" txs_port burnet_txs
 
