@@ -230,7 +230,7 @@ $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/7_route.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final.def))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval picture-$(level): $(BUILD)/$(level)/$(level).png))
-partition: views gds-$(PARTITION) picture-$(PARTITION)
+partition: views gds-$(PARTITION) picture-$(PARTITION) $(BUILD)/$(PARTITION)/final.v
 
 floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.def)
 	python3 scripts/check_floorplan.py --build $(BUILD) $(LEVELS)

@@ -98,9 +98,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The scan links into the partitions carry no data in functional mode: a
 # partition's scan inputs reach only scan multiplexers that scan_en holds on
 # their functional inputs, which the partition's sign-off RTL check proves
-# with scan_en at 0. Shift mode times these links in full.
+# with scan_en at 0. Shift mode times these links in full. The link into
+# u_port0 comes from the top's hclk segment and keeps the crossing's bound.
 if {$mode ne "shift"} {
-    set_false_path -through [get_pins {u_port*/scan_in[*]}]
+    set_false_path -from [get_clocks core_clk] -through [get_pins {u_port*/scan_in[*]}]
 }
 
 # resets

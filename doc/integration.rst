@@ -11,7 +11,8 @@ Hand-off views
 --------------
 
 ``make partition`` builds the partition from RTL to GDS and writes its views.
-The top's views follow the same targets once the top is routed.
+``make gds-burnet_txs`` builds the top on those views, and ``make signoff``
+builds both levels from a clean checkout and signs them off.
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +21,14 @@ The top's views follow the same targets once the top is routed.
      - Partition
      - Top
    * - Netlist
-     - ``build/txs_port/final.def`` and its netlist
-     - not yet routed
+     - ``build/txs_port/final.v``
+     - ``build/burnet_txs/final.v``
+   * - Layout (DEF)
+     - ``build/txs_port/final.def``
+     - ``build/burnet_txs/final.def``
    * - GDS
      - ``build/txs_port/final.gds``
-     - not yet routed
+     - ``build/burnet_txs/final.gds``, the partition's merged in
    * - LEF abstract
      - ``build/txs_port/views/txs_port.lef``
      -
@@ -33,10 +37,13 @@ The top's views follow the same targets once the top is routed.
      -
    * - SPEF
      - ``build/txs_port/final.spef``
-     -
+     - ``build/burnet_txs/final.spef``
    * - SDC, by mode
      - ``constraints/txs_port.sdc``
      - ``constraints/burnet_txs.sdc``
+   * - Scan chain order
+     - ``build/txs_port/scan_chains.tsv``
+     - ``build/burnet_txs/scan_chains.tsv``
 
 The Liberty views are written with one corner loaded each, from the
 constraints without their driving cells, so that the fast view carries the
@@ -122,8 +129,10 @@ proof, because they lie inside one clock:
 
    * - Exception
      - Proof
-   * - In ``func``, no path to the partitions' ``scan_in`` pins
-     - The partition's sign-off RTL check (run S01) proves its final netlist
+   * - In ``func``, no path from ``core_clk`` through the partitions'
+       ``scan_in`` pins (the link into ``u_port0`` from the top's ``hclk``
+       segment keeps the crossing's bound)
+     - The partition's sign-off RTL check (runs S01 and S02) proves its final netlist
        equal to its RTL with ``scan_en`` at 0, and the RTL never reads
        ``scan_in``, so no register or output of a partition depends on it in
        that mode.
@@ -131,3 +140,6 @@ proof, because they lie inside one clock:
        their synchronizers
      - The synchronizers release the resets synchronously, and the sign-off
        crossing check confirms that the raw resets reach only those chains.
+       In ``shift``, ``test_mode`` passes the pins to the registers, and they
+       are bounded by one shift period, since the tester changes them only
+       between shifts.

@@ -63,9 +63,9 @@ SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # timing repair after the tree and at global route, in ps
 SETUP_MARGIN = 10
 HOLD_MARGIN_txs_port = 10
-# the top's view of the partitions and its port references differ from flat
-# timing by up to 20 ps of hold at the departure pins
-HOLD_MARGIN_burnet_txs = 30
+# the top keeps 20 ps: its ports' hold moves with the reference registers,
+# and 30 ps of delay on the timebase's inputs cost their setup
+HOLD_MARGIN_burnet_txs = 20
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing: global routing capacity held back on every signal layer
