@@ -75,13 +75,15 @@ First review
      - Box width derived from the partition width and the channels (now
        728 um for three lanes), distances restated, two register stages to the
        output stages.
-     - floorplan check script; placed timing at both levels
+     - floorplan check script; placed timing at both levels; the routed
+       top in R05
    * - The top's share of the IR drop did not close at about 5 W/mm².
      - serious
      - Supply bumps on a pitch of about 35 um for each rail, M8 and M9 straps
        under every bump, sign-off fed at the bumps.
-     - ir of the partition in S01 and R03 (0.62% after the fix); the top's
-       ir is not yet run
+     - ir of the partition in S01 and S02 (0.62% after the fix); the top's
+       ir is open, because sign-off's workload run fails on the top's
+       netlists (S03)
    * - The heap level loop had no room for the SRAMs' hold repair.
      - serious
      - Budget of 520 ps, LVT on the compare where needed, the address
@@ -165,7 +167,8 @@ Review of the three-lane plan
      - serious
      - The box is 728 x 450 um, so the south row and the whole strip lie
        under the notch.
-     - floorplan check script; global route of the top is not yet run
+     - floorplan check script; the top's global and detailed routing in
+       R05 (no overflow, 0 router violations)
    * - Four gap-8 streams: a write to stream s arriving one cycle after its
        pop waited only 7 cycles when s was K again, so s popped with the old
        context, although the interface promises the next pop.

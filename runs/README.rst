@@ -70,3 +70,21 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      - see record
+   * - R05
+     - burnet_txs
+     - scan, clock trees, routing, GDS
+     - 0.0 (latches that borrow)
+     - 0
+     - +30.0
+     - 0
+     - 0
+     - 194,642 with the partitions
+   * - S03
+     - burnet_txs
+     - full sign-off on R05, SIGNOFF FAIL, then OPEN items only
+     - met
+     - 0
+     - met
+     -
+     - see record
+     -

@@ -40,3 +40,8 @@ Each of the project's own checks was run once on a bad input to see it fail.
        of chain 0
      - gaps in chain 0, 7 lockup latches, u_port1 left and u_port2 entered
        without a latch, one latch on no chain; 30 passed, 1 failed, exit 1
+   * - Gate-level runs of the top (scripts/gate_sim.py)
+     - the top's synthesized netlist with ``ahb_hready`` rewired to
+       ``ahb_hwrite``
+     - test=arm: CORE_READY never rose, ID and CONFIG reads wrong, 26
+       errors; 0 passed, 1 failed, exit 1
