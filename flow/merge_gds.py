@@ -71,7 +71,10 @@ def main():
         if layout.is_valid_cell_index(index):
             layout.delete_cell(index)
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top cell {top.name}, {len(keep)} cells")
     return 0
 
