@@ -81,10 +81,19 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 194,642 with the partitions
    * - S03
      - burnet_txs
-     - full sign-off on R05, SIGNOFF FAIL, then OPEN items only
+     - full sign-off on R05, SIGNOFF FAIL; fixes rerun by check
      - met
      - 0
      - met
      -
      - see record
      -
+   * - R06
+     - burnet_txs
+     - scan, clock trees, routing, GDS
+     - 0.0 (latches that borrow)
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 194,198 with the partitions

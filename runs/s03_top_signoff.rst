@@ -32,6 +32,21 @@ with ``--only`` (S03b, S03c, S03d); the rest stand as S03 left them.
    * - power, ir
      - error: the workload fails on the routed netlist
      - pending (tool), see below
+   * - constrained
+     - fail: the scan link from the hclk lockup latches into u_port0 had no
+       bound, because the functional-mode false path overrode the
+       crossing's maximum delay
+     - pass in early sign-off at b11d63a, where the false path starts on
+       core_clk
+   * - drc
+     - fail: M4.W.3, 31,202 markers in the 657 of 3,285 windows run
+     - pending, see below
+   * - levels
+     - fail: no partition run has judged the GDS in use
+     - pending: the GDS was written again with the same shapes
+   * - mutants, goals
+     - pass
+     -
 
 Setup and hold pass at SS, TT and FF in both modes (42 items). The clocks
 reach the top's registers within the sign-off's skew and slew limits (16
@@ -59,3 +74,20 @@ gate-level runs pass in sign-off (S02). The fault therefore lies in how
 sign-off simulates the top's cells, and gatesim, power and ir stand in
 ``signoff/pending`` with reasons that begin with 'tool:'. The top's IR drop,
 and with it the sum of both levels' drops against 3%, is not measured.
+
+DRC
+---
+
+Every M4.W.3 marker sits on the M4 pad of an M4-M5 via that the partition's
+power grid places on an SRAM's supply rails. The pad copies the rail's
+height, 0.096 um, an even multiple of M4's 0.024 um minimum width, which the
+rule forbids. The partition's own run (S02) ran the deck on 65 of its 323
+windows and met none of these vias, so the partition's DRC is not clean
+either. The vias are to be redrawn with pads of an allowed height inside
+the rails. The other 275,439 markers lie in rules that stock blocks break
+too, which sign-off does not judge.
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 31202 of 'M4 vertical width may not be an even integer
+   multiple of its minimum width' at (351.93, 167.87) in burnet_txs, ...
