@@ -81,8 +81,8 @@ First review
      - serious
      - Supply bumps on a pitch of about 35 um for each rail, M8 and M9 straps
        under every bump, sign-off fed at the bumps.
-     - ir of the partition in S01 and S02 (0.62% after the fix); the top's
-       ir is open, because sign-off's workload run fails on the top's
+     - ir of the partition in S01, S02 and S04 (0.62% after the fix); the
+       top's ir is open, because sign-off's workload run fails on the top's
        netlists (S03)
    * - The heap level loop had no room for the SRAMs' hold repair.
      - serious

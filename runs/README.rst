@@ -97,3 +97,21 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0
      - 194,198 with the partitions
+   * - S04
+     - txs_port
+     - full sign-off at 1eb904b, SIGNOFF PASS
+     - +6.3
+     - 0
+     - +12.9
+     -
+     - 0
+     - 20,482
+   * - S05
+     - burnet_txs
+     - layout and logic checks on the top over S04, all pass
+     - met
+     - 0
+     - +18.0
+     -
+     - 0 judged
+     - 194,245 with the partitions

@@ -82,9 +82,10 @@ Every M4.W.3 marker sits on the M4 pad of an M4-M5 via that the partition's
 power grid places on an SRAM's supply rails. The pad copies the rail's
 height, 0.096 um, an even multiple of M4's 0.024 um minimum width, which the
 rule forbids. The partition's own run (S02) ran the deck on 65 of its 323
-windows and met none of these vias, so the partition's DRC is not clean
-either. The vias are to be redrawn with pads of an allowed height inside
-the rails. The other 275,439 markers lie in rules that stock blocks break
+windows and met none of these vias, so the partition's DRC was not clean
+either. Commit 1eb904b redraws the vias with M4 pads as high as their cuts
+(0.216 x 0.024 um), the way the kit's own M4-M5 via encloses its cut; the
+partition passed sign-off again on that layout (S04). The other 275,439 markers lie in rules that stock blocks break
 too, which sign-off does not judge.
 
 .. code-block:: text

@@ -17,15 +17,15 @@ burnet_txs,wire_length_um,590284
 txs_port,bench_lane_interval_cycles,2
 txs_port,bench_loop_cycles,8
 txs_port,bench_port_mdeps,596
-txs_port,cell_area_um2,6784.38
+txs_port,cell_area_um2,6780.14
 txs_port,core_area_um2,30158.8
 txs_port,die_area_um2,30915
 txs_port,excepted_endpoints,0
 txs_port,exceptions,4
-txs_port,hold_slack_ns,0.013095
+txs_port,hold_slack_ns,0.012909
 txs_port,period_ns,0.8695
-txs_port,power_mw,212.436
-txs_port,setup_slack_ns,0.015386
+txs_port,power_mw,212.649
+txs_port,setup_slack_ns,0.006267
 txs_port,synth_cells,32196
-txs_port,timed_endpoints,41900
-txs_port,wire_length_um,476718
+txs_port,timed_endpoints,41896
+txs_port,wire_length_um,479059
