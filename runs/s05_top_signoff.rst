@@ -34,5 +34,9 @@ which nothing failed any more, so they were removed.
      - 8,858 um2
      - 8,462 um2
 
+A second run of size, placement, routing, slack, constrained and exceptions
+with ``--record`` (all pass) renewed the top's rows of ``runs/signoff.csv``
+from this layout.
+
 Gate-level simulation, power and IR drop at the top stay pending as tool
 items (S03).
