@@ -75,3 +75,7 @@ max = 2.0
 [[goal]]
 figure = "bench_loop_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 328000

@@ -37,3 +37,7 @@ max = 8
 [[goal]]
 figure = "bench_port_mdeps"
 min = 595
+
+[[goal]]
+figure = "die_area_um2"
+max = 31000
