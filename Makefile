@@ -69,12 +69,13 @@ export DONT_USE_CELLS PARTITION_UTILIZATION PARTITION_STRIP PARTITION_PIN_ORDER 
 export CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_CELLS GRT_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 export LAYOUT_DONT_USE LAYOUT_EFFORT LAYOUT_HOOKS
 
-PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib
+PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib \
+	$(BUILD)/$(PARTITION)/views/$(PARTITION)_clock.txt
 VIEWS_$(TOP) = $(PARTITION_VIEWS)
 
 layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=constraints/$*.sdc HOLD_MARGIN=$(HOLD_MARGIN_$*) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
-	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" \
+	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" BLOCK_CLOCK="$(filter %_clock.txt,$(VIEWS_$*))" \
 	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
 
 FLOORPLAN_SETTINGS_$(PARTITION) = $(PARTITION_UTILIZATION) $(PARTITION_STRIP) $(PARTITION_PIN_ORDER)
@@ -181,13 +182,13 @@ $(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/final.odb fl
 	grep -v set_driving_cell constraints/$(PARTITION).sdc > $(@D)/$(PARTITION)_views.sdc
 	@for corner in ss tt ff; do \
 	  echo "views of $(PARTITION) at $$corner"; \
-	  LEVEL=$(PARTITION) SIGNOFF_MODE=func VIEW_CORNER=$$corner SDC_FILE=$(@D)/$(PARTITION)_views.sdc \
+	  LEVEL=$(PARTITION) SIGNOFF_MODE=func VIEW_CORNER=$$corner VIEW_CLOCK=core_clk SDC_FILE=$(@D)/$(PARTITION)_views.sdc \
 	  IN_FILE=$< SPEF_FILE=$(<:.odb=.spef) \
 	  VIEW_DIR=$(@D) LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" \
 	  $(LAYOUT_RUN) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+$(BUILD)/$(PARTITION)/views/$(PARTITION)_ss.lib $(BUILD)/$(PARTITION)/views/$(PARTITION)_clock.txt: $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 	@test -f $@
 
 views: $(PARTITION_VIEWS)

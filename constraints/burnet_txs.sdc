@@ -76,6 +76,12 @@ set_input_delay {*}$core -max $dep_budget $dep_inputs
 set_input_delay {*}$core -min 0 $dep_inputs
 set_output_delay {*}$core -max $dep_budget $dep_outputs
 set_output_delay {*}$core -min 0 $dep_outputs
+# The frame builders count from the same mean arrival as the partitions'
+# registers, which the fast corner clocks up to 20 ps after the top's own, so
+# the layout gives the departures 30 ps more hold than the budget.
+if {$mode eq "layout"} {
+    set_output_delay {*}$core -min -30 $dep_outputs
+}
 
 # time-sync unit on core_clk
 set tsu_budget [expr {$mode eq "shift" ? 3000 : 435}]
@@ -116,12 +122,19 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n hr
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # configuration bridge crossings
-# The bridge holds its request, address and data stable until the two-flop
-# synchronizer on the other side has seen the request toggle, so each
-# crossing is bounded to one core period to keep the bits of a word together.
-set_max_delay -ignore_clock_latency 869.5 -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 869.5 -from [get_clocks core_clk] -to [get_clocks hclk]
-# crossings between the asynchronous clocks: hold is not checked
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# crossings between the asynchronous clocks: hold is not checked
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# In functional mode the clocks are asynchronous. The bridge holds its
+# request, address and data stable until the two-flop synchronizer on the
+# other side has seen the request toggle, so each crossing is bounded to one
+# core period to keep the bits of a word together, and hold is not checked.
+# In shift mode both clocks come from the tester's one scan clock, so paths
+# between them are timed in full, hold included. The layout keeps the bound
+# and repairs hold between the clocks as in shift mode, with their edges
+# aligned.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 869.5 -from [get_clocks hclk] -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency 869.5 -from [get_clocks core_clk] -to [get_clocks hclk]
+}
+if {$mode eq "func"} {
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+}

@@ -55,6 +55,7 @@ proc input_iterm {inst} {
 proc tree_nets {root} {
     set nets {}
     set arrivals {}
+    set sinks {}
     set pending [list [list $root 0]]
     while {[llength $pending]} {
         set pending [lassign $pending entry]
@@ -73,6 +74,7 @@ proc tree_nets {root} {
                 }
             } elseif {[string match SDFH* $master] && !$inverted} {
                 lappend arrivals [late_arrival $iterm]
+                lappend sinks $iterm
             }
         }
     }
@@ -82,7 +84,7 @@ proc tree_nets {root} {
         if {$net eq $root || $inverted || $driver eq "NULL"} continue
         lappend feeds [list $net $driver [late_arrival $driver]]
     }
-    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $feeds
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $feeds $sinks
 }
 
 # feeds an sram's buffer from the tree net nearby whose arrival, with the
@@ -162,42 +164,59 @@ foreach entry $sram_buffers {
         [[$clock_pin getInst] getName] [late_arrival $clock_pin] [lindex $tree 0]]
 }
 
-# latency of a block's own tree at the slow corner, from its timing view: the
-# mean of its shortest and longest clock tree paths at the sharpest edge
-proc block_tree_latency {lib_file} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set paths {}
-    foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) \\x7b\\s*values\\(\"(\[0-9.\]+)" $text -> value]} {
-            error "no $kind clock tree path in $lib_file"
-        }
-        lappend paths $value
+# Levels are balanced on the mean clock arrival at the slow corner, midway
+# between early and late, which is the reference of the port budgets. The
+# late arrival alone would leave the longer tree early by the derate.
+proc mid_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
     }
-    expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}
+    expr {($early + $late) / 2.0}
 }
 
-# blocks on a tree of their own
-# The blocks' clock pins get a tree of their own from the clock's root, which
-# reaches them all at about the same time. Delay then goes at the root of
-# whichever tree is early, so that the blocks' flops, behind their own tree,
-# are clocked with the top's.
-proc mean_arrival {iterms} {
-    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { late_arrival $iterm }]] / [llength $iterms]}
+proc mean_mid_arrival {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { mid_arrival $iterm }]] / [llength $iterms]}
 }
 
-# buffers in series at a tree's root until its sinks come as late as asked
+proc register_sinks {root} {
+    lindex [tree_nets $root] 2
+}
+
+proc tree_root_input {root skip} {
+    set inputs {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm getInst] ne $skip && [$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] != 1} {
+        error "the tree of [$root getName] has [llength $inputs] roots"
+    }
+    lindex $inputs 0
+}
+
+proc settle {} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# buffers in series at a tree's root until its sinks come as late as asked;
+# the last one is sized, or left out, whichever lands nearest. The sinks are
+# measured each time, because the first buffer also sharpens the slew at the
+# tree's root, which speeds the tree below it.
 proc delay_root {block root_input sinks wanted name} {
-    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set db [ord::get_db]
     set index 0
-    while {[mean_arrival $sinks] < $wanted - 10.0 && $index < 40} {
+    set arrival [mean_mid_arrival $sinks]
+    while {$arrival < $wanted && $index < 40} {
         set net [$root_input getNet]
-        set buffer [odb::dbInst_create $block $master ${name}_$index]
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_$index]
         set output [odb::dbNet_create $block ${name}_net_$index]
         $output setSigType CLOCK
-        set location [[$root_input getInst] getLocation]
-        $buffer setLocation {*}$location
+        $buffer setLocation {*}[[$root_input getInst] getLocation]
         $buffer setPlacementStatus PLACED
         [input_iterm $buffer] connect $net
         foreach iterm [$buffer getITerms] {
@@ -206,16 +225,49 @@ proc delay_root {block root_input sinks wanted name} {
             }
         }
         $root_input connect $output
-        global_connect
-        detailed_placement
-        estimate_parasitics -placement
+        settle
+        set before $arrival
+        set arrival [mean_mid_arrival $sinks]
         incr index
+        if {$arrival < $wanted} continue
+
+        set best [$buffer getMaster]
+        set best_error [expr {abs($arrival - $wanted)}]
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+            set master [$db findMaster ${size}_ASAP7_75t_R]
+            if {$master eq "NULL"} continue
+            $buffer swapMaster $master
+            settle
+            set error [expr {abs([mean_mid_arrival $sinks] - $wanted)}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        if {abs($before - $wanted) <= $best_error} {
+            $root_input connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr index -1
+        } else {
+            $buffer swapMaster $best
+        }
+        settle
+        break
     }
     return $index
 }
 
+# blocks on a tree of their own
+# The blocks' clock pins get a tree of their own from the clock's root, which
+# reaches them all at about the same time. Delay then goes at the root of
+# whichever tree is early, so that the blocks' flops, behind their own tree,
+# are clocked with the top's. The blocks' lead is the mean clock arrival at
+# their registers from their clock pin, which their views record.
 if {[llength $block_clocks]} {
-    set block_lead [block_tree_latency [lindex $::env(BLOCK_LIBS) 0]]
+    set lead_file [open $::env(BLOCK_CLOCK)]
+    set block_lead [string trim [read $lead_file]]
+    close $lead_file
     set root [lindex $block_clocks 0 1]
     set root_pin [lindex [[lindex [$root getBTerms] 0] getBPins] 0]
     set root_box [$root_pin getBBox]
@@ -245,32 +297,36 @@ if {[llength $block_clocks]} {
     constrain_built_tree
     estimate_parasitics -placement
 
-    set flops [lindex [tree_nets $root] 0]
-    set pins [mean_arrival $block_pins]
+    set sinks [register_sinks $root]
+    set flops [mean_mid_arrival $sinks]
+    set pins [mean_mid_arrival $block_pins]
     puts [format "cts: blocks' pins at %.1f ps, their flops at about %.1f ps, the top's flops at %.1f ps" \
         $pins [expr {$pins + $block_lead}] $flops]
-    if {$pins + $block_lead < $flops} {
+    if {$flops > $pins + $block_lead} {
         set added [delay_root $block [input_iterm $buffer] $block_pins [expr {$flops - $block_lead}] block_clock_delay]
     } else {
-        set tree_inputs {}
-        foreach iterm [$root getITerms] {
-            if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
-                lappend tree_inputs $iterm
-            }
-        }
-        if {[llength $tree_inputs] != 1} {
-            error "the register tree has [llength $tree_inputs] roots"
-        }
-        set wanted [expr {$pins + $block_lead}]
-        set added [delay_root $block [lindex $tree_inputs 0] [list [lindex $tree_inputs 0]] \
-            [expr {[late_arrival [lindex $tree_inputs 0]] + $wanted - $flops}] register_clock_delay]
+        set added [delay_root $block [tree_root_input $root $buffer] $sinks [expr {$pins + $block_lead}] register_clock_delay]
     }
-    set flops [lindex [tree_nets $root] 0]
-    set pins [mean_arrival $block_pins]
+    set flops [mean_mid_arrival $sinks]
+    set pins [mean_mid_arrival $block_pins]
     puts [format "cts: %d delay buffers; blocks' pins at %.1f ps, their flops at about %.1f ps, the top's flops at %.1f ps" \
         $added $pins [expr {$pins + $block_lead}] $flops]
     foreach clock_pin $block_pins {
-        puts [format "cts: %s clocked at %.1f ps" [[$clock_pin getInst] getName] [late_arrival $clock_pin]]
+        puts [format "cts: %s clocked at %.1f ps" [[$clock_pin getInst] getName] [mid_arrival $clock_pin]]
+    }
+
+    # In shift mode one tester clock drives both clock ports, so the fabric
+    # clock's flops are brought level with the core's to keep hold between
+    # the two clocks.
+    if {[llength [get_clocks -quiet hclk]]} {
+        set fabric_root [$block findNet hclk]
+        set fabric_sinks [register_sinks $fabric_root]
+        set fabric [mean_mid_arrival $fabric_sinks]
+        puts [format "cts: hclk flops at %.1f ps against core_clk flops at %.1f ps" $fabric $flops]
+        if {$fabric < $flops} {
+            set added [delay_root $block [tree_root_input $fabric_root ""] $fabric_sinks $flops fabric_clock_delay]
+            puts [format "cts: %d delay buffers; hclk flops at %.1f ps" $added [mean_mid_arrival $fabric_sinks]]
+        }
     }
 }
 report_stage cts_tree

@@ -16,5 +16,13 @@ read_spef $::env(SPEF_FILE)
 set name $::env(LEVEL)
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+
+    # mean clock arrival at the registers from the clock pin, which the top
+    # balances its own registers against
+    if {[info exists ::env(VIEW_CLOCK)]} {
+        set lead [open $::env(VIEW_DIR)/${name}_clock.txt w]
+        puts $lead [format %.2f [mean_clock_arrival $::env(VIEW_CLOCK)]]
+        close $lead
+    }
 }
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib

@@ -263,9 +263,9 @@ def main():
                     continue
                 results[(corner, mode, netlist)] = fields
 
-    # Paths between registers are judged flat. Paths from and to the top's ports are judged in the top's
-    # own timing, as in its sign-off: a port budget counts from the mean clock arrival at the registers,
-    # and flat timing takes that mean over the partitions' registers too, so there they only stand beside.
+    # Every path is judged flat, the top's ports too. A port budget counts from the mean clock arrival
+    # at the registers, which flat timing takes over the partitions' registers as well, so the port
+    # paths meet their budgets against both references only when both levels are clocked together.
     title = "whole chip, flat" + (" (stand-in top: placed only, no top parasitics)" if args.stand_in else "")
     lines.append(title)
     lines.append(f"{'corner':6} {'mode':5} {'check':5} {'between registers':>17} {'all paths':>10} {'tns':>12} "
@@ -281,6 +281,10 @@ def main():
                 internal, endpoint = fields["internal"][check]
                 tally.record(internal >= 0, f"flat {check} between registers at {corner.upper()} in {mode}: "
                                             f"worst {internal:.2f} ps at {endpoint}")
+                if not args.stand_in:
+                    tally.record(figures["worst"] >= 0, f"flat {check} of all paths at {corner.upper()} in "
+                                                        f"{mode}: worst {figures['worst']:.2f} ps at "
+                                                        f"{figures['endpoint']}")
                 lines.append(f"{corner.upper():6} {mode:5} {check:5} {internal:17.2f} {figures['worst']:10.2f} "
                              f"{figures['tns']:12.2f} {figures['failing']:8d}  {fields['partial']:7d}  {endpoint}")
             if not args.stand_in:
@@ -329,9 +333,9 @@ def main():
                     row += f" {flat_slack:9.2f} {view_entry[0]:9.2f} {flat_slack - view_entry[0]:8.2f}  "
                 lines.append(row.rstrip())
     lines.append("")
-    lines.append("Paths from and to the top's ports are judged in the top's own timing, whose port budgets count "
-                 "from its own registers as in its sign-off; flat, they count from the mean over the partitions' "
-                 "registers too, and are reported under all paths, not judged.")
+    lines.append("All paths are judged flat, the top's ports included, whose budgets there count from the mean "
+                 "clock arrival over the partitions' registers too; the top's own timing judges them against "
+                 "its own registers.")
     lines.append("The gaps between flat and view timing are reported, not judged. Drivers without "
                  "parasitics are reported in the session files and not judged, because the "
                  "partition's unused memory outputs have none.")
