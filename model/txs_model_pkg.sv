@@ -406,6 +406,17 @@ package txs_model_pkg;
       return POP_DEPARTURE;
     endfunction
 
+    // the first key of one lane
+    function bit lane_next(int lane, output int stream, output longint due);
+      longint unsigned least = '1;
+      for (int index = 0; index < heap_count; index++)
+        if (int'(heap[index] & 64'd3) == lane && heap[index] < least)
+          least = heap[index];
+      stream = int'((least >> 2) & 64'd511);
+      due = longint'(least >> 11);
+      return least != '1;
+    endfunction
+
     // next departure
     function bit next_due(output longint due, output bit certain);
       int lane;
@@ -707,6 +718,38 @@ package txs_model_pkg;
           due = world_due;
       end
       return any;
+    endfunction
+
+    // the next departure, where every open outcome agrees on it
+    function bit next_departure(output int lane, output int stream, output longint due);
+      lane = 0;
+      stream = 0;
+      due = NEVER;
+      foreach (worlds[index]) begin
+        int world_lane;
+        int world_stream;
+        longint world_due;
+        bit world_certain;
+        if (!worlds[index].next_due(world_due, world_certain) || !world_certain)
+          return 0;
+        worlds[index].top(world_lane, world_stream, world_due);
+        if (index == 0) begin
+          lane = world_lane;
+          stream = world_stream;
+          due = world_due;
+        end else if (world_lane != lane || world_stream != stream || world_due != due)
+          return 0;
+      end
+      return worlds.size() > 0;
+    endfunction
+
+    function bit lane_next(int lane, output int stream, output longint due, output bit certain);
+      certain = (worlds.size() == 1);
+      stream = 0;
+      due = NEVER;
+      if (worlds.size() == 0)
+        return 0;
+      return worlds[0].lane_next(lane, stream, due);
     endfunction
 
     function bit idle();

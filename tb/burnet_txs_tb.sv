@@ -26,6 +26,10 @@ module burnet_txs_tb;
     pins.tsu_start = 0;
     for (int port = 0; port < PORTS; port++)
       pins.dep_ready[port] = 0;
+    // The sign-off simulator evaluates logic whose only inputs are pins
+    // written through the virtual interface at time zero only, unless a
+    // process that sets them can still suspend. No value changes here.
+    #0;
   end
 
   // clocks

@@ -23,6 +23,14 @@ package txs_bench_pkg;
   localparam int READY_NEVER = 2;
   localparam longint ARM_LIMIT_CYCLES = 1400;
   localparam longint ARM_LEAST_CYCLES = 1000;
+  localparam longint ISSUE_INTERVAL = 2;
+  localparam longint LOOP_CYCLES = 8;
+  localparam longint LAUNCH_LATENCY = 16;
+  // A held word can fill the queues behind the pins and so stop issue. The exact release check takes
+  // every lane of the port to pop again no earlier than this many cycles after a held cycle, which
+  // leaves unchecked each word due within the issue window after a held word, and those of a lane
+  // that is still working off the backlog.
+  localparam longint BLOCK_RECOVERY = ISSUE_WINDOW - LAUNCH_LATENCY - ISSUE_INTERVAL;
 
   typedef struct {
     logic [15:0] address;
@@ -158,6 +166,25 @@ package txs_bench_pkg;
     bit      timebase_offset_found = 0;
     longint  timebase_offset = 0;
 
+    // earliest pops, for the exact release check
+    longint  lane_pop [PORTS][MAX_LANES];
+    longint  stream_pop [PORTS][MAX_LANES][STREAMS];
+    longint  flight_due [PORTS][MAX_LANES][4];
+    int      flight_stream [PORTS][MAX_LANES][4];
+    longint  flight_pop [PORTS][MAX_LANES][4];
+    int      flight_next [PORTS][MAX_LANES];
+    bit      access_open [PORTS][MAX_LANES];
+    longint  released_cycle [PORTS];
+    bit      flagged [PORTS];
+    int      flagged_lane [PORTS];
+    int      flagged_stream [PORTS];
+    longint  flagged_due [PORTS];
+    longint  flagged_now [PORTS];
+    int      late_words = 0;
+    int      exact_words [PORTS];
+    int      late_cycles [longint];
+    string   first_late = "";
+
     function new(virtual txs_bench_if vif);
       this.vif = vif;
       for (int port = 0; port < PORTS; port++) begin
@@ -177,6 +204,12 @@ package txs_bench_pkg;
         port_lost[port] = 0;
         voided[port] = 0;
         rearmed_since_void[port] = 0;
+        exact_words[port] = 0;
+        released_cycle[port] = 0;
+        flagged[port] = 0;
+        pops_from(port, 0);
+        for (int lane = 0; lane < MAX_LANES; lane++)
+          access_open[port][lane] = 0;
       end
       registers = new(2);
       for (int port = 0; port < PORTS; port++)
@@ -191,6 +224,122 @@ package txs_bench_pkg;
         trackers[port].problems.delete(0);
         fail(problem);
       end
+    endfunction
+
+    // Lower bounds on each lane's pops, from the issue rules: one operation in two cycles, a stream
+    // back 8 cycles after its pop, no key at or past (T + 8, S) of a stream in flight, and no pop
+    // before the issue window.
+    function void pops_from(int port, longint floor);
+      for (int lane = 0; lane < MAX_LANES; lane++) begin
+        lane_pop[port][lane] = floor;
+        for (int stream = 0; stream < STREAMS; stream++)
+          stream_pop[port][lane][stream] = floor;
+        for (int entry = 0; entry < 4; entry++) begin
+          flight_due[port][lane][entry] = -NEVER;
+          flight_stream[port][lane][entry] = 0;
+          flight_pop[port][lane][entry] = floor - LOOP_CYCLES;
+        end
+        flight_next[port][lane] = 0;
+      end
+    endfunction
+
+    function void pops_not_before(int port, longint floor);
+      for (int lane = 0; lane < MAX_LANES; lane++)
+        if (lane_pop[port][lane] < floor)
+          lane_pop[port][lane] = floor;
+    endfunction
+
+    function longint earliest_pop(int port, int lane, int stream, longint due);
+      longint pop = due - ISSUE_WINDOW;
+      if (pop < lane_pop[port][lane] + ISSUE_INTERVAL)
+        pop = lane_pop[port][lane] + ISSUE_INTERVAL;
+      if (pop < stream_pop[port][lane][stream] + LOOP_CYCLES)
+        pop = stream_pop[port][lane][stream] + LOOP_CYCLES;
+      for (int entry = 0; entry < 4; entry++) begin
+        longint back = flight_due[port][lane][entry] + LOOP_CYCLES;
+        if (flight_pop[port][lane][entry] + LOOP_CYCLES > pop &&
+            (due > back || (due == back && stream >= flight_stream[port][lane][entry])))
+          pop = flight_pop[port][lane][entry] + LOOP_CYCLES;
+      end
+      return pop;
+    endfunction
+
+    // The port merge waits for a lane that is not dry. A lane whose next key is due but not yet popped
+    // holds back every other lane's departures until it pops that key.
+    function bit merge_waits(int port, int lane, longint due);
+      for (int other = 0; other < lanes; other++) begin
+        int stream;
+        longint key;
+        bit certain;
+        if (other == lane || !trackers[port].lane_next(other, stream, key, certain))
+          continue;
+        if (!certain)
+          return 1;
+        if (key - ISSUE_WINDOW <= due - LAUNCH_LATENCY &&
+            earliest_pop(port, other, stream, key) > key - ISSUE_WINDOW &&
+            earliest_pop(port, other, stream, key) > due - LAUNCH_LATENCY)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function void record_pop(int port, departure_t departure);
+      longint pop = earliest_pop(port, departure.lane, departure.stream, departure.due);
+      int entry = flight_next[port][departure.lane];
+      lane_pop[port][departure.lane] = pop;
+      stream_pop[port][departure.lane][departure.stream] = pop;
+      flight_due[port][departure.lane][entry] = departure.due;
+      flight_stream[port][departure.lane][entry] = departure.stream;
+      flight_pop[port][departure.lane][entry] = pop;
+      flight_next[port][departure.lane] = (entry + 1) % 4;
+    endfunction
+
+    function bit release_checked(int port, departure_t matched);
+      return !is_voided(port) && !trackers[port].arming && presented_at_arm_end(port) &&
+             !access_open[port][matched.lane] &&
+             earliest_pop(port, matched.lane, matched.stream, matched.due) <= matched.due - LAUNCH_LATENCY &&
+             !merge_waits(port, matched.lane, matched.due);
+    endfunction
+
+    // A departure whose earliest pop leaves the launch latency before its time, and that meets no held
+    // word, must be presented in the first idle cycle at or after its time.
+    function void check_release(int port);
+      int lane;
+      int stream;
+      longint due;
+      if (port_lost[port] || is_voided(port) || trackers[port].arming || !presented_at_arm_end(port) ||
+          cycle <= released_cycle[port] + RELEASE_LATENCY)
+        return;
+      if (!trackers[port].next_departure(lane, stream, due) || due > now || access_open[port][lane])
+        return;
+      if (earliest_pop(port, lane, stream, due) > due - LAUNCH_LATENCY || merge_waits(port, lane, due))
+        return;
+      if (flagged[port] && flagged_lane[port] == lane && flagged_stream[port] == stream && flagged_due[port] == due)
+        return;
+      flagged[port] = 1;
+      flagged_lane[port] = lane;
+      flagged_stream[port] = stream;
+      flagged_due[port] = due;
+      flagged_now[port] = now;
+      late_words++;
+      fail($sformatf("port %0d: lane %0d stream %0d due at 0x%0h not presented at 0x%0h with the output idle", port,
+                     lane, stream, due, now));
+    endfunction
+
+    function void settle_flag(int port, departure_t matched);
+      longint late;
+      if (!flagged[port] || matched.lane != flagged_lane[port] || matched.stream != flagged_stream[port] ||
+          matched.due != flagged_due[port])
+        return;
+      flagged[port] = 0;
+      late = now - flagged_now[port];
+      if (late_cycles.exists(late))
+        late_cycles[late]++;
+      else
+        late_cycles[late] = 1;
+      if (first_late == "")
+        first_late = $sformatf("port %0d lane %0d stream %0d due at 0x%0h, presented at 0x%0h in cycle %0d, %0d after its idle cycle",
+                               port, matched.lane, matched.stream, matched.due, now, cycle, late);
     endfunction
 
     function void present(int port, logic [47:0] word, longint seen, bit timed);
@@ -211,8 +360,12 @@ package txs_bench_pkg;
         return;
       end
       presented[port]++;
+      if (timed && release_checked(port, matched))
+        exact_words[port]++;
+      record_pop(port, matched);
       if (!timed)
         return;
+      settle_flag(port, matched);
       late = now - matched.due;
       if (departure_trace)
         $display("dep%0d cycle %0d timebase 0x%0h: %s late %0d", port, cycle, now, word_text(word), late);
@@ -284,11 +437,15 @@ package txs_bench_pkg;
       end else if (valid) begin
         starve[port] = 0;
         present(port, word, seen, timed);
-      end else if (timed)
+      end else if (timed) begin
+        check_release(port);
         check_missing(port);
+      end
       if (valid && ready) begin
         transfers[port]++;
         free_cycle[port] = cycle + 1;
+        if (hold[port])
+          released_cycle[port] = cycle + 1;
         hold[port] = 0;
         if (measuring[port]) begin
           measured_port.push_back(port);
@@ -298,6 +455,8 @@ package txs_bench_pkg;
       end else begin
         hold[port] = valid;
         hold_data[port] = word;
+        if (valid)
+          pops_not_before(port, now + BLOCK_RECOVERY);
       end
     endfunction
 
@@ -348,6 +507,8 @@ package txs_bench_pkg;
           for (int port = 0; port < PORTS; port++) begin
             trackers[port].core_reset();
             voided[port] = 0;
+            flagged[port] = 0;
+            pops_from(port, 0);
           end
       end else begin
         if (core_since_fall != 0)
@@ -407,6 +568,8 @@ package txs_bench_pkg;
       vif.tsu_start = 1;
       @(negedge vif.core_clk);
       vif.tsu_start = 0;
+      for (int port = 0; port < PORTS; port++)
+        pops_not_before(port, value + BLOCK_RECOVERY);
       @(negedge vif.core_clk);
     endtask
 
@@ -458,6 +621,14 @@ package txs_bench_pkg;
       vif.ahb_hwrite = 0;
     endtask
 
+    // A context access can take the lane's issue slots until it completes, so the lane's pops are
+    // checked again only from then on.
+    function void access_done(int port, int lane);
+      access_open[port][lane] = 0;
+      if (lane_pop[port][lane] < now)
+        lane_pop[port][lane] = now;
+    endfunction
+
     // the model learns of a context access when its CTX_CMD data phase starts
     function void begin_tracked(bus_transfer_t item);
       if (item.track_write)
@@ -482,6 +653,9 @@ package txs_bench_pkg;
       int data = -1;
       int next = 0;
       bit error_first = 0;
+      logic [31:0] select = registers.ctx_sel;
+      int access_port = -1;
+      int access_lane = 0;
       while (bus_busy)
         @(negedge vif.hclk);
       bus_busy = 1;
@@ -505,6 +679,8 @@ package txs_bench_pkg;
           for (int index = next; index < list.size(); index++)
             list[index].aborted = 1;
           stretch_held = 0;
+          if (access_port >= 0)
+            access_done(access_port, access_lane);
           break;
         end
         if (data >= 0) begin
@@ -528,6 +704,8 @@ package txs_bench_pkg;
             list[data].rdata = sampled_hrdata;
             list[data].finish_now = now;
             list[data].finish_time = sampled_at;
+            if (access_port >= 0 && list[data].address == ADDR_CTX_CMD)
+              access_done(access_port, access_lane);
             if (bus_trace)
               $display("bus: %s %s waits %0d rdata 0x%08h", access_text(list[data]), list[data].error ? "ERROR" : "OKAY",
                        list[data].waits, list[data].rdata);
@@ -541,6 +719,8 @@ package txs_bench_pkg;
             if (list[data].waits >= WAIT_GIVE_UP) begin
               fail($sformatf("transfer to 0x%04h still waiting after %0d cycles", list[data].address, WAIT_GIVE_UP));
               list[data].aborted = 1;
+              if (access_port >= 0)
+                access_done(access_port, access_lane);
               break;
             end
           end else
@@ -555,6 +735,15 @@ package txs_bench_pkg;
           vif.ahb_hwdata = list[data].write ? list[data].wdata : next_random();
           if (list[data].track_port >= 0)
             begin_tracked(list[data]);
+          if (list[data].write && list[data].trans == TRANS_NONSEQ && list[data].size == SIZE_WORD) begin
+            if (list[data].address == ADDR_CTX_SEL)
+              select = list[data].wdata;
+            else if (list[data].address == ADDR_CTX_CMD && select[26:24] < PORTS && select[17:16] < MAX_LANES) begin
+              access_port = int'(select[26:24]);
+              access_lane = int'(select[17:16]);
+              access_open[access_port][access_lane] = 1;
+            end
+          end
         end
         if (placed < 0 && !error_first && next < list.size()) begin
           drive_address(list[next]);
@@ -765,6 +954,7 @@ package txs_bench_pkg;
       expect_response(list[2], ACCESS_CORE);
       arm_command_now[port] = list[2].start_now;
       trackers[port].arm_end(start_bits[34:0], now, list[2].finish_time, list[2].start_now);
+      pops_from(port, arm_command_now[port] + ARM_LIMIT_CYCLES);
       rearmed_since_void[port] = 1;
       overrun_expected[port] = 0;
       armed[port] = 1;
@@ -2229,6 +2419,15 @@ package txs_bench_pkg;
         report_tracker(port);
         if (trackers[port].reads_open())
           fail($sformatf("port %0d: a context read was never settled", port));
+      end
+      $display("release: departures held to their exact cycle %0d %0d %0d %0d %0d %0d", exact_words[0], exact_words[1],
+               exact_words[2], exact_words[3], exact_words[4], exact_words[5]);
+      if (late_words > 0) begin
+        string text = "";
+        foreach (late_cycles[late])
+          text = {text, $sformatf(" %0d x %0d", late_cycles[late], late)};
+        $display("release: %0d departures not presented in their first idle cycle; late by cycles:%s", late_words, text);
+        $display("release: first %s", first_late);
       end
       $display("%s: %0d cycles, departures %0d %0d %0d %0d %0d %0d", test_name, cycle, transfers[0], transfers[1],
                transfers[2], transfers[3], transfers[4], transfers[5]);
