@@ -246,3 +246,5 @@ bumps: $(BUILD)/$(TOP)/4_place.def scripts/bump_sources.py
 
 tool-versions:
 	$(TOOL_VERSIONS)
+
+include flow/timing_reports.mk

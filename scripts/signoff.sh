@@ -41,20 +41,44 @@ layout() {
     make BUILD="$BUILD" THREADS="$THREADS" "$@"
 }
 
-# partition, then the top on its views
+# both layouts first, the top on the partition's views; then the sign-off
+# command on each level and the project's own checks side by side
 step layout-txs_port layout partition "$BUILD/txs_port/final.v"
-step signoff-txs_port signoff_level txs_port
 step layout-burnet_txs layout gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
-step signoff-burnet_txs signoff_level burnet_txs
 
-# the project's own checks
-step scan-sim-txs_port layout scan-sim-txs_port
-step scan-sim-burnet_txs layout scan-sim-burnet_txs
-step reset-checks bash tools/reset_checks.sh
-step flat-timing layout flat-timing
-step gate-sim-burnet_txs layout gate-sim-burnet_txs
-step slvt python3 scripts/slvt_share.py "$BUILD/txs_port/final.def" "$BUILD/burnet_txs/final.def"
-step floorplan python3 scripts/check_floorplan.py --build "$BUILD" txs_port burnet_txs
+results=$LOGS/results
+rm -f "$results"
+background() {
+    local name=$1
+    shift
+    step "$name" "$@" >> "$results.$name"
+}
+background signoff-txs_port signoff_level txs_port &
+background signoff-burnet_txs signoff_level burnet_txs &
+{
+    for check in "scan-sim-txs_port layout scan-sim-txs_port" \
+                 "scan-sim-burnet_txs layout scan-sim-burnet_txs" \
+                 "reset-checks bash tools/reset_checks.sh" \
+                 "flat-timing layout flat-timing" \
+                 "timing-reports layout timing-reports" \
+                 "gate-sim-burnet_txs layout gate-sim-burnet_txs" \
+                 "slvt python3 scripts/slvt_share.py $BUILD/txs_port/final.def $BUILD/burnet_txs/final.def" \
+                 "floorplan python3 scripts/check_floorplan.py --build $BUILD txs_port burnet_txs"; do
+        background $check
+    done
+} &
+wait
+
+# tally what the background steps printed
+for file in "$results".*; do
+    cat "$file"
+    if grep -q "^PASS" "$file"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $(basename "$file" | sed 's/^results\.//')"
+    fi
+done
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
