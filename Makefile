@@ -248,3 +248,4 @@ tool-versions:
 	$(TOOL_VERSIONS)
 
 include flow/timing_reports.mk
+include flow/handoff.mk
