@@ -10,7 +10,11 @@ timebase and the six frame builders.
 Hand-off views
 --------------
 
-``make partition`` builds the partition from RTL to GDS and writes its views.
+``make handoff`` builds every view below at both levels into
+``build/handoff/<level>/`` with a manifest (``MANIFEST.tsv``) that names the
+make target of each. The top's LEF there is cut back to the L outline, with
+the notch free of shapes. ``make partition`` builds the partition from RTL to
+GDS and writes its views.
 ``make gds-burnet_txs`` builds the top on those views, and ``make signoff``
 builds both levels from a clean checkout and signs them off.
 
@@ -78,6 +82,19 @@ synchronizers, and ``scan_en`` drives the clock gates' test enables. The
 modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
 at 1, both clocks at 100 MHz).
 
+Both levels' registers are clocked together. The top's core registers are
+balanced at the slow corner on the mean of their early and late arrivals
+against the partitions' registers, whose mean latency from their clock pin
+each partition's views record (``txs_port_clock.txt``, 305.8 ps at SS). Port
+budgets count from that mean, so they hold against the top's registers and
+against the partitions' alike. In ``shift`` the tester drives both clock
+ports from one scan clock, so the ``hclk`` tree is delayed to the core
+registers' mean and hold between the two clocks is timed. The crossing
+bounds and the hold exceptions between the clocks apply in ``func`` only.
+The layout gives the departures 30 ps more output hold than their budget,
+because at the fast corner the partitions' registers are clocked up to about
+20 ps after the top's output stages.
+
 Scan
 ----
 
@@ -109,6 +126,10 @@ The partition's grid uses M1 to M6 and brings VDD and VSS to M6 pin shapes
 across the whole partition, which the top joins from M7. The top's grid runs
 M8 and M9 straps under the supply bumps, about 35 um apart for each rail. The
 3% static drop is shared as 0.75% inside the partitions and 2.25% at the top.
+The partition drops 0.62% on its own. At the top, with the workload's
+1,291 mW, the drop reaches 12.6% (VDD) and 12.2% (VSS) at the partitions'
+supply pins, so the top's grid over the partitions does not yet meet its
+share and the top is not signed off.
 
 Known limits
 ------------

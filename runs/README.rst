@@ -115,3 +115,23 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      - 0 judged
      - 194,245 with the partitions
+   * - S06
+     - burnet_txs
+     - gatesim, power and ir on the R06 layout with the bench's suspendable
+       pin process
+     -
+     -
+     -
+     -
+     -
+     - 194,245 with the partitions
+   * - R07
+     - burnet_txs
+     - clock trees balanced on mean arrival, hclk level with core_clk, to GDS
+       (6a342b0)
+     - 0.0 (latches that borrow)
+     - 0
+     - +20.0
+     - 0
+     -
+     - 194,301 with the partitions

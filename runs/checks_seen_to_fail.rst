@@ -45,3 +45,31 @@ Each of the project's own checks was run once on a bad input to see it fail.
        ``ahb_hwrite``
      - test=arm: CORE_READY never rose, ID and CONFIG reads wrong, 26
        errors; 0 passed, 1 failed, exit 1
+   * - Release cycle in the top-level testbench
+     - port 2's sampled valid, data and ready delayed by one cycle in a
+       scratch copy of the bench
+     - workload: BENCH FAIL, 14 words late by 1 (first port 2 lane 0
+       stream 0 due 0x123400135e4, seen at 0x123400135e5); random: 8 words
+       late by 1
+   * - Flat timing with the ports judged (scripts/flat_timing.py)
+     - the R06 layout, whose top registers were clocked 24 ps before the
+       partitions'
+     - all paths: setup -23.6 ps at SS and hold -28.7 ps at FF; the trial
+       of the new clock balance still read -18.0 ps of hold at FF, 30
+       passed, 2 failed, exit 1
+   * - Timing report summary (scripts/timing_summary.py)
+     - copies of the partition's reports: a row with extra text, a missing
+       corner folder, an error line in a session log, a session of another
+       corner, and a wrong level
+     - "unparsed line", then all three faults listed, then the level
+       mismatch; exit 1 each time
+   * - Pin tables (scripts/pin_table.py)
+     - the partition's order with cfg_rdata ahead of cfg_ack; a copy of the
+       top's LEF with dep0_valid and dep5_valid swapped
+     - "north edge, pin 51 from the west is cfg_ack, the order gives
+       cfg_rdata[0]"; "south edge out of port order: port 1 after port 5";
+       exit 1
+   * - Notch of the top's abstract (scripts/notch_lef.py --check)
+     - the abstract as the writer gives it, one rectangle a layer over the
+       bounding box
+     - 13 obstructions in the notch, exit 1
