@@ -41,10 +41,12 @@ layout() {
     make BUILD="$BUILD" THREADS="$THREADS" "$@"
 }
 
-# both layouts first, the top on the partition's views; then the sign-off
-# command on each level and the project's own checks side by side
+# both layouts first, the top on the partition's views, and the partition's
+# sign-off, whose power the top's power and IR drop take for each copy; then
+# the top's sign-off and the project's own checks side by side
 step layout-txs_port layout partition "$BUILD/txs_port/final.v"
 step layout-burnet_txs layout gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
+step signoff-txs_port signoff_level txs_port
 
 results=$LOGS/results
 rm -f "$results"
@@ -53,7 +55,6 @@ background() {
     shift
     step "$name" "$@" >> "$results.$name"
 }
-background signoff-txs_port signoff_level txs_port &
 background signoff-burnet_txs signoff_level burnet_txs &
 {
     for check in "scan-sim-txs_port layout scan-sim-txs_port" \
