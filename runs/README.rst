@@ -135,3 +135,13 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      -
      - 194,301 with the partitions
+   * - R08
+     - burnet_txs
+     - trial: M7 at 5.4 um, M8 and M9 at 2.0 um; IR drop 9.5% and 9.3%;
+       not adopted
+     - 0.0 (latches that borrow)
+     - 0
+     - +20.2
+     - 0
+     -
+     -
