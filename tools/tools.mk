@@ -30,3 +30,7 @@ SCAN_SIM_RUN = $(SIM_RUN) --threads 4 --timescale 1ns/1ps -nospecify --top scan_
 GATE_SIM_RUN = $(SIM_RUN) -nospecify --timescale 1ns/1ps --two-state=random:1 --two-state-module burnet_txs --top burnet_txs_tb
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# one gate-level run that dumps its switching activity for power and IR analysis
+GATE_SIM_DUMP = -vcd
+GATE_SIM_DUMP_RUN = $(GATE_SIM_RUN) --threads 4
