@@ -249,3 +249,4 @@ tool-versions:
 
 include flow/timing_reports.mk
 include flow/handoff.mk
+include flow/ir.mk

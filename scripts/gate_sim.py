@@ -4,6 +4,9 @@
 Each run builds and runs the testbench on one netlist of the top (synthesized or routed), with the
 partitions as their RTL, and passes only on the bench's own BENCH PASS. Prints one line per run and a
 final 'N passed, N failed' line; exits 1 if any run failed or could not run.
+
+With --vcd, a single run (one netlist, one test) also dumps its switching activity for power and IR
+analysis. The run fails if it wrote no dump.
 """
 import argparse
 import json
@@ -25,6 +28,9 @@ def main():
     parser.add_argument("--netlists", nargs="+", default=["synth", "final"])
     parser.add_argument("--tests", nargs="+", default=["config", "arm", "workload"])
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a run")
+    parser.add_argument("--work", help="folder for the file lists and logs; default BUILD/gatesim")
+    parser.add_argument("--vcd", help="dump the switching activity of the run to this VCD file; "
+                        "takes exactly one netlist and one test, and the simulator's dump option from GATE_SIM_DUMP")
     args = parser.parse_args()
 
     command = os.environ.get("GATE_SIM")
@@ -33,12 +39,17 @@ def main():
         print("GATE_SIM and PLATFORM_DIR must be set")
         print("0 passed, 1 failed")
         return 1
+    dump = os.environ.get("GATE_SIM_DUMP")
+    if args.vcd and (len(args.netlists) != 1 or len(args.tests) != 1 or not dump):
+        print("--vcd takes one netlist, one test and GATE_SIM_DUMP")
+        print("0 passed, 1 failed")
+        return 1
     design = json.load(open("design.json"))
     period = design["clocks"][0]["period_ns"]
     partition_files = [path for path in design["files"]
                        if os.path.splitext(os.path.basename(path))[0] not in TOP_ONLY_MODULES]
     cell_dir = os.path.join(platform, "verilog", "stdcell")
-    work = os.path.join(args.build, "gatesim")
+    work = args.work or os.path.join(args.build, "gatesim")
     os.makedirs(work, exist_ok=True)
 
     passed = failed = 0
@@ -63,6 +74,11 @@ def main():
         for test in args.tests:
             log = os.path.join(work, f"{netlist}_{test}.log")
             run = shlex.split(command) + ["-f", file_list, f"+test={test}", f"+period_ns={period}"]
+            if args.vcd:
+                # a stale dump must never stand for this run
+                if os.path.exists(args.vcd):
+                    os.remove(args.vcd)
+                run += shlex.split(dump) + [args.vcd]
             start = time.time()
             try:
                 with open(log, "w") as handle:
@@ -72,6 +88,9 @@ def main():
                 status = "time-out"
             text = open(log).read() if os.path.exists(log) else ""
             ok = status == 0 and "BENCH PASS" in text and "BENCH FAIL" not in text
+            if args.vcd and not os.path.exists(args.vcd):
+                ok = False
+                text += f"ERROR no dump written to {args.vcd}\n"
             errors = [line for line in text.splitlines() if line.startswith("ERROR")]
             print(f"{'PASS' if ok else 'FAIL'} {netlist} test={test}: exit {status}, "
                   f"{len(errors)} errors, {time.time() - start:.0f} s, log {log}")

@@ -63,6 +63,7 @@ background signoff-burnet_txs signoff_level burnet_txs &
                  "flat-timing layout flat-timing" \
                  "timing-reports layout timing-reports" \
                  "gate-sim-burnet_txs layout gate-sim-burnet_txs" \
+                 "ir-burnet_txs layout ir-top IR_PARTITION_FIGURES=$BUILD/signoff/txs_port/report.json" \
                  "slvt python3 scripts/slvt_share.py $BUILD/txs_port/final.def $BUILD/burnet_txs/final.def" \
                  "floorplan python3 scripts/check_floorplan.py --build $BUILD txs_port burnet_txs"; do
         background $check
