@@ -14,16 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # Rails and M5/M6 straps serve the top's own cells. M7 crosses the
-# partitions and lands on their M6 straps. M8 and M9 carry a pair of rails
-# under every supply bump, on a 35 um pitch for each rail.
+# partitions and lands on their M6 straps. M8 and M9 carry each rail on a
+# 14 um pitch, at their widest, because their sheet resistance is M7's and the
+# partitions draw about 7 W/mm2: M7 then spans 14 um between feeds instead
+# of 35, and every bump's pad lands on its rail's straps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 35.0 -offset 8.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 35.0 -offset 8.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 5.0 -pitch 14.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 5.0 -pitch 14.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

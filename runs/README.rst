@@ -145,3 +145,33 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      -
      -
+   * - R09
+     - burnet_txs
+     - trial: notch pins moved onto the notch's edge; 100 router violations;
+       not adopted
+     - -0.6
+     - -0.6
+     - +20.0
+     - 0
+     - 100
+     -
+   * - R10
+     - burnet_txs
+     - the drop analysis's partition model, and the top's own IR check on
+       R07: 4.35% and 4.61%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R11
+     - burnet_txs
+     - M8 and M9 on a 14 um pitch, bumps with pads, to GDS; own IR check
+       2.02%, sum 2.64%
+     - 0.0 (latches that borrow)
+     - 0
+     - +20.1
+     - 0
+     -
+     - 194,186 with the partitions

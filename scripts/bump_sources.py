@@ -1,21 +1,27 @@
 #!/usr/bin/env python3
 """Supply bumps of the top as sign-off feed points.
 
-A bump stands wherever a rail's M8 and M9 straps cross, which puts the bumps
-of each rail on the grid's 35 um pitch. Each bump feeds its M9 strap at
-points spread over the pad's width, since one point alone overstates the
-drop in the thin top metal.
+Each rail's bumps stand on a 35 um lattice, the VSS lattice offset from the
+VDD lattice by half a pitch in both axes. A bump's 16 um pad joins every M9
+strap of its own rail that runs under it, so the pad feeds each of those
+straps at points 2 um apart along its length.
 """
 import argparse
 import re
 import sys
 
-PAD_POINTS_UM = (-8.0, -4.0, 0.0, 4.0, 8.0)
-STRIPE = re.compile(r"(?:\+ ROUTED|NEW) (M8|M9) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+PITCH_UM = 35.0
+PAD_UM = 16.0
+POINT_STEP_UM = 2.0
+FIRST_UM = {"VDD": (17.5, 17.5), "VSS": (35.0, 35.0)}
+STRIPE = re.compile(r"(?:\+ ROUTED|NEW) (M9) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+POINT = r"\( (-?\d+) (-?\d+) \)"
 
 
-def read_stripes(path):
+def read_def(path):
     units = None
+    die = []
+    blocked = []
     stripes = {}
     net = None
     inside = False
@@ -23,6 +29,11 @@ def read_stripes(path):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die = [(int(x), int(y)) for x, y in re.findall(POINT, line)]
+            elif line.lstrip().startswith("- LAYER M9 RECT"):
+                (x0, y0), (x1, y1) = [(int(x), int(y)) for x, y in re.findall(POINT, line)]
+                blocked.append((x0, y0, x1, y1))
             elif line.startswith("SPECIALNETS"):
                 inside = True
             elif line.startswith("END SPECIALNETS"):
@@ -33,31 +44,59 @@ def read_stripes(path):
                     net = head.group(1)
                 match = STRIPE.search(line)
                 if match and net:
-                    layer, _, x0, y0, x1, y1 = match.groups()
+                    _, width, x0, y0, x1, y1 = match.groups()
                     x0, y0 = int(x0), int(y0)
                     x1 = x0 if x1 == "*" else int(x1)
                     y1 = y0 if y1 == "*" else int(y1)
-                    stripes.setdefault(net, {}).setdefault(layer, []).append(
-                        (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                    if x0 != x1:
+                        sys.exit("an M9 strap is not vertical")
+                    stripes.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1), int(width)))
     if units is None:
         sys.exit(f"{path}: no UNITS line")
-    return units, stripes
+    if len(die) != 2:
+        sys.exit(f"{path}: the die is not a rectangle")
+    die = tuple(value / units for point in die for value in point)
+    blocked = [tuple(value / units for value in box) for box in blocked]
+    return units, die, blocked, stripes
 
 
-def bumps(units, stripes):
+def pad_fits(die, blocked, x, y):
+    half = PAD_UM / 2
+    x0, y0, x1, y1 = x - half, y - half, x + half, y + half
+    if x0 < die[0] or y0 < die[1] or x1 > die[2] or y1 > die[3]:
+        return False
+    return all(x1 <= bx0 or x0 >= bx1 or y1 <= by0 or y0 >= by1 for bx0, by0, bx1, by1 in blocked)
+
+
+def bumps(units, die, blocked, stripes, net):
+    width = die[2]
+    height = die[3]
+    first_x, first_y = FIRST_UM[net]
+    half = PAD_UM / 2
+    steps = int(PAD_UM / POINT_STEP_UM)
+    pads = []
     points = []
-    for (mx0, my0, mx1, my1) in stripes.get("M9", []):
-        if mx0 != mx1:
-            sys.exit("an M9 strap is not vertical")
-        for (hx0, hy0, hx1, hy1) in stripes.get("M8", []):
-            if hy0 != hy1:
-                sys.exit("an M8 strap is not horizontal")
-            if hx0 <= mx0 <= hx1 and my0 <= hy0 <= my1:
-                for offset in PAD_POINTS_UM:
-                    y = hy0 + offset * units
-                    if my0 <= y <= my1:
-                        points.append((mx0 / units, y / units))
-    return sorted(set(points))
+    y = first_y
+    while y + half <= height:
+        x = first_x
+        while x + half <= width:
+            if pad_fits(die, blocked, x, y):
+                fed = []
+                for (sx, sy0, sy1, sw) in stripes:
+                    centre = sx / units
+                    if abs(centre - x) + sw / units / 2 > half:
+                        continue
+                    for step in range(steps + 1):
+                        along = y - half + step * POINT_STEP_UM
+                        if sy0 / units <= along <= sy1 / units:
+                            fed.append((centre, along))
+                if not fed:
+                    sys.exit(f"{net}: no strap under the bump at {x:.1f}, {y:.1f}")
+                pads.append((x, y))
+                points.extend(fed)
+            x += PITCH_UM
+        y += PITCH_UM
+    return pads, sorted(set(points))
 
 
 def main():
@@ -67,21 +106,21 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    units, stripes = read_stripes(args.def_file)
+    units, die, blocked, stripes = read_def(args.def_file)
     lines = [
         "# generated by scripts/bump_sources.py from the top's placed DEF; do not edit",
-        "# supply bumps where each rail's M8 and M9 straps cross, five feed points a bump",
+        f"# supply bumps on a {PITCH_UM:g} um lattice per rail, each {PAD_UM:g} um pad feeding its rail's M9 straps under it",
         "[power]",
     ]
     for net in args.nets:
-        if net not in stripes or "M8" not in stripes[net] or "M9" not in stripes[net]:
-            sys.exit(f"{args.def_file}: {net} has no M8 and M9 straps")
-        points = bumps(units, stripes[net])
-        if not points:
+        if net not in stripes:
+            sys.exit(f"{args.def_file}: {net} has no M9 straps")
+        pads, points = bumps(units, die, blocked, stripes[net], net)
+        if not pads:
             sys.exit(f"{args.def_file}: no bump on {net}")
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
-        print(f"{net}: {len(points) // len(PAD_POINTS_UM)} bumps or fewer, {len(points)} feed points")
+        print(f"{net}: {len(pads)} bumps, {len(points)} feed points")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
