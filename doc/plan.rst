@@ -579,3 +579,64 @@ at about 1 W over 0.25 mm², about 4 W/mm². The 3% static drop is shared as
 0.75% inside the partitions and 2.25% at the top. At this density the top
 needs supply bumps on a pitch of about 35 um for each rail, with M8 and M9
 straps under every bump, and sign-off feeds the grid at those bumps.
+
+Power and IR drop, as built. The workload draws 1,291 mW, 212.6 mW in each
+partition, so the partitions draw about 7 W/mm². M8 and M9, which carry no
+signals and have M7's sheet resistance, carry each rail at their widest
+(2.0 um) on a 14 um pitch, so that the M7 straps over a partition are fed
+every 14 um. Each rail's bumps stand on a 35 um lattice, the two lattices
+offset by half a pitch in both axes, and each bump's 16 um pad feeds its
+rail's straps under it.
+
+Mutants that no port sees
+-------------------------
+
+The sign-off mutation check leaves survivors within its bars. Those below
+change nothing that a port can show, for the reason given. Numbers are those
+of the last run at each level and move with the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no port sees it
+   * - Top 3: the compare of the root with the waiting access's stream
+       inverted in one lane
+     - While an access waits, that lane may pop the accessed stream and holds
+       every other root for the access instead
+     - The popped stream uses the old context, which *Burnet-TXS interface*,
+       section Requests that meet, allows while the write is completing. When
+       the access reaches the lane is not seen at the pins, and the held
+       roots cost at most about 6 cycles, within the 32-cycle window ahead of
+       a departure's time.
+   * - Top 7: bit 29 of the value that clears one lane's heap root at the
+       rewrite set
+     - After the rewrite, the root holds a pending entry for stream 0 with
+       that time bit set
+     - The rewrite drains and flushes the lane, so the root is popped first
+       and never compared. A pending entry's time is never read: the due and
+       order rules look only at active keys, and an arming pop takes the
+       start time as its base.
+   * - Top 12: one case label of the context read's word assembly changed
+     - Word 1 of the response is also written into the word 3 field at
+       step 2, until step 4 writes word 3
+     - The response is sampled by the fabric side only after the acknowledge
+       has crossed its synchronizer, long after step 4.
+   * - Top 105: the bridge's start condition inverted for the port field
+     - The core side's port field loads the held request's port in every
+       cycle but the start cycle
+     - The held port is loaded with the request toggle and changes only at
+       the next request, which waits for this access to finish, so the
+       field holds the same value at decode either way.
+   * - Partition 90: one lane's arming flag for the next reinsert stuck at 1
+     - Every reinsert is counted as an arming reinsert
+     - During arming every reinsert is one. Reinserts before an arming
+       return within the drain, and the count is cleared all through the
+       rewrite, so the extra counts are never used.
+   * - Partition 96: one lane's departure push no longer blocked by the
+       arm command
+     - In the cycle of the arm command, the lane can write one slot of its
+       output queue
+     - The queue's flush wins over the push on its pointers and count, and
+       every slot is written again before the count covers it.
