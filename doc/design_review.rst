@@ -79,11 +79,13 @@ First review
        top in R05
    * - The top's share of the IR drop did not close at about 5 W/mm².
      - serious
-     - Supply bumps on a pitch of about 35 um for each rail, M8 and M9 straps
-       under every bump, sign-off fed at the bumps.
+     - Supply bumps on a pitch of about 35 um for each rail, sign-off fed at
+       the bumps. The measured 7 W/mm² over the partitions needed more: M8
+       and M9 at their widest on a 14 um pitch, and each bump's pad on its
+       rail's straps.
      - ir of the partition in S01, S02 and S04 (0.62% after the fix); the
-       top's ir is open, because sign-off's workload run fails on the top's
-       netlists (S03)
+       top's own IR check (make ir-top) in R10 and R11, 2.02% at the top and
+       2.64% for the sum; sign-off's ir at the top is a tool row (R10)
    * - The heap level loop had no room for the SRAMs' hold repair.
      - serious
      - Budget of 520 ps, LVT on the compare where needed, the address
