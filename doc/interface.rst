@@ -268,8 +268,21 @@ Requests that meet
      - Order is free: that pop uses the old or the new context, and every
        pop issued after the write completes uses the new one.
    * - Context access during arming
-     - Performed. The arming pop of that stream uses it if the access reached
-       the lane before that pop issued.
+     - Performed. A context write whose ``CTX_CMD`` write completes before
+       the ``ARM`` write begins is used by every arming pop of the port. One
+       whose ``CTX_CMD`` write begins after arming has completed (after
+       ``ARMING`` has been read as 0, or more than 1,400 core cycles after the
+       ``ARM`` write began) is used by no arming pop, so the stream is
+       reinserted with its old context and its later pops use the new one.
+       Between these the order is free. That stream's arming pop may use the
+       old or the new context, and its later pops use the new one once the
+       write has completed. A lane's arming pops follow stream order, so once
+       a write has missed its stream's arming pop, an access that begins
+       after it completes also misses the arming pops of that stream and of
+       every lower stream of the lane. A read in the same three cases returns
+       the frame and burst counts of the old schedule, those of the new
+       schedule (cleared by the arming pop), or either, with the other fields
+       as stored.
    * - Two masters using the staging window
      - The slave takes one transfer at a time. Each ``CTX_CMD`` uses
        ``CTX_SEL`` and the staging registers as they are when it is written,

@@ -11,7 +11,7 @@ package txs_model_pkg;
   localparam int MAX_WORLDS = 64;
   localparam int WATCH_SLOTS = 4;
   localparam int CORE_WAIT_LIMIT = 200;
-  localparam longint ARM_POP_SLACK = 200;
+  localparam longint ARM_LIMIT_CYCLES = 1400;
 
   // context bits 120:0, reserved bits 127:121 kept out
   typedef struct packed {
@@ -114,9 +114,8 @@ package txs_model_pkg;
     int              watch_lane [WATCH_SLOTS];
     int              watch_stream [WATCH_SLOTS];
     snapshot_t       history [$];
-    int              arm_assumed_old [$];
-    int              arm_assumed_new [$];
     longint          arm_base;
+    int              arm_floor [MAX_LANES];
 
     function new(int lanes);
       this.lanes = lanes;
@@ -139,9 +138,9 @@ package txs_model_pkg;
       for (int slot = 0; slot < WATCH_SLOTS; slot++)
         watch_used[slot] = 0;
       history.delete();
-      arm_assumed_old.delete();
-      arm_assumed_new.delete();
       arm_base = 0;
+      foreach (arm_floor[lane])
+        arm_floor[lane] = -1;
     endfunction
 
     function txs_port_world copy();
@@ -161,25 +160,17 @@ package txs_model_pkg;
       twin.watch_lane = watch_lane;
       twin.watch_stream = watch_stream;
       twin.history = history;
-      twin.arm_assumed_old = arm_assumed_old;
-      twin.arm_assumed_new = arm_assumed_new;
       twin.arm_base = arm_base;
+      twin.arm_floor = arm_floor;
       return twin;
     endfunction
 
-    static function bit same_list(int first [$], int second [$]);
-      if (first.size() != second.size())
-        return 0;
-      foreach (first[index])
-        if (first[index] != second[index])
-          return 0;
-      return 1;
-    endfunction
-
     function bit same_as(txs_port_world other);
-      if (heap_count != other.heap_count || !same_list(arm_assumed_old, other.arm_assumed_old) ||
-          !same_list(arm_assumed_new, other.arm_assumed_new))
+      if (heap_count != other.heap_count)
         return 0;
+      foreach (arm_floor[lane])
+        if (arm_floor[lane] != other.arm_floor[lane])
+          return 0;
       for (int index = 0; index < heap_count; index++)
         if (heap[index] != other.heap[index])
           return 0;
@@ -319,8 +310,27 @@ package txs_model_pkg;
       for (int slot = 0; slot < WATCH_SLOTS; slot++)
         watch_used[slot] = 0;
       history.delete();
-      arm_assumed_old.delete();
-      arm_assumed_new.delete();
+      foreach (arm_floor[lane])
+        arm_floor[lane] = -1;
+    endfunction
+
+    // The arming pops of a lane follow stream order. Once a write has missed its stream's pop, the pops of
+    // that stream and every lower one have issued.
+    function bit arm_pop_ahead(int lane, int stream);
+      return stream > arm_floor[lane];
+    endfunction
+
+    function void arm_pop_missed(int lane, int stream);
+      if (stream > arm_floor[lane])
+        arm_floor[lane] = stream;
+    endfunction
+
+    // no departure of the stream since arming
+    function bit fresh_from_arm(int lane, int stream);
+      stream_context_t settings = stored[lane][stream];
+      if (settings.frames_sent != 0 || settings.bursts_sent != 0)
+        return 0;
+      return !active[lane][stream] || key[lane][stream] == arm_base + longint'({32'b0, settings.burst_gap});
     endfunction
 
     // a write that reached the lane before the stream's arming pop
@@ -338,15 +348,6 @@ package txs_model_pkg;
         heap_push(heap_entry(key[lane][stream], stream, lane));
       end
       record(lane, stream, -NEVER, -NEVER);
-    endfunction
-
-    function void forget_assumption(int id);
-      for (int index = arm_assumed_old.size() - 1; index >= 0; index--)
-        if (arm_assumed_old[index] == id)
-          arm_assumed_old.delete(index);
-      for (int index = arm_assumed_new.size() - 1; index >= 0; index--)
-        if (arm_assumed_new[index] == id)
-          arm_assumed_new.delete(index);
     endfunction
 
     // A pop whose window holds a pending write may see either context, so the world splits in two.
@@ -530,11 +531,12 @@ package txs_model_pkg;
     realtime         arm_finished_at;
     bit              arm_open;
     longint          arm_command;
-    longint          arm_done;
     bit              reads_in_arming [int];
     int              reads_begun [int];
     read_request_t   reads [$];
     string           problems [$];
+    int              most_worlds = 1;
+    int              most_evaluated = 0;
 
     function new(int port, int lanes);
       txs_port_world world;
@@ -546,7 +548,6 @@ package txs_model_pkg;
       arm_finished_at = 0;
       arm_open = 0;
       arm_command = 0;
-      arm_done = 0;
     endfunction
 
     function void core_reset();
@@ -562,50 +563,42 @@ package txs_model_pkg;
       arm_open = 0;
     endfunction
 
-    // Arming has begun when the ARM write completes, and a lane's arming pops follow stream order at one
-    // operation in two cycles. A write that starts well after that bound for its stream misses the pop.
-    function bit arm_popped(int stream, longint start);
-      return start > arm_done + 2 * longint'(stream) + ARM_POP_SLACK;
+    // Arming ends at most ARM_LIMIT_CYCLES after the ARM write begins, or earlier once ARMING reads 0. An
+    // access that begins before then may reach the lane before or after its stream's arming pop.
+    function bit arm_window(longint start);
+      return arm_open && start <= arm_command + ARM_LIMIT_CYCLES;
     endfunction
 
-    // While the port arms, the write may reach the lane before or after the stream's arming pop.
+    function void note_worlds();
+      if (worlds.size() > most_worlds)
+        most_worlds = worlds.size();
+    endfunction
+
     function void write_begin(int lane, int stream, stream_context_t written, longint start);
       txs_port_world early [$];
-      int id = lane * 512 + stream;
+      // A stream that has departed since arming was reinserted before the write, so it takes no twin.
       foreach (worlds[index]) begin
-        if (arm_open && !arm_popped(stream, start)) begin
+        if (arm_window(start) && worlds[index].arm_pop_ahead(lane, stream) &&
+            worlds[index].fresh_from_arm(lane, stream)) begin
           txs_port_world twin = worlds[index].copy();
           twin.arm_with(lane, stream, written);
-          twin.arm_assumed_new.push_back(id);
           early.push_back(twin);
-          worlds[index].arm_assumed_old.push_back(id);
         end
+        if (arm_window(start))
+          worlds[index].arm_pop_missed(lane, stream);
         if (!worlds[index].write_begin(lane, stream, written, start))
           problems.push_back($sformatf("port %0d: second write to lane %0d stream %0d before the first settled",
                                        port, lane, stream));
       end
       foreach (early[index])
         worlds.push_back(early[index]);
+      note_worlds();
     endfunction
 
-    // Arming pops each lane's streams in order, one operation in two cycles at most, so a write that
-    // completed before stream s could have been popped was used by its arming pop.
     function void write_end(int lane, int stream, longint finish);
-      txs_port_world kept [$];
-      int id = lane * 512 + stream;
-      bit before_pop = finish < arm_command + 2 * longint'(stream);
-      foreach (worlds[index]) begin
-        bit assumed_old = 0;
-        foreach (worlds[index].arm_assumed_old[entry])
-          if (worlds[index].arm_assumed_old[entry] == id)
-            assumed_old = 1;
-        if (assumed_old && before_pop)
-          continue;
-        worlds[index].forget_assumption(id);
+      foreach (worlds[index])
         worlds[index].write_end(lane, stream, finish);
-        kept.push_back(worlds[index]);
-      end
-      worlds = unique_worlds(kept);
+      worlds = unique_worlds(worlds);
     endfunction
 
     function void arm_begin();
@@ -631,7 +624,6 @@ package txs_model_pkg;
       arm_finished_at = finished_at;
       arm_open = (command >= 0);
       arm_command = command;
-      arm_done = reference;
     endfunction
 
     function world_queue_t unique_worlds(world_queue_t list);
@@ -687,10 +679,13 @@ package txs_model_pkg;
           break;
         end
       end
+      if (evaluated > most_evaluated)
+        most_evaluated = evaluated;
       if (use_old)
         before_arm = unique_worlds(survivors);
       else
         worlds = unique_worlds(survivors);
+      note_worlds();
       if (survivors.size() == 0) begin
         if (use_old)
           before_arm.delete();
@@ -768,7 +763,7 @@ package txs_model_pkg;
         reads_begun[id]++;
       else
         reads_begun[id] = 1;
-      if (arm_open && !arm_popped(stream, start))
+      if (arm_window(start))
         reads_in_arming[id] = 1;
     endfunction
 

@@ -21,7 +21,6 @@ package txs_bench_pkg;
   localparam int READY_RANDOM = 0;
   localparam int READY_ALWAYS = 1;
   localparam int READY_NEVER = 2;
-  localparam longint ARM_LIMIT_CYCLES = 1400;
   localparam longint ARM_LEAST_CYCLES = 1000;
   localparam longint ISSUE_INTERVAL = 2;
   localparam longint LOOP_CYCLES = 8;
@@ -165,6 +164,12 @@ package txs_bench_pkg;
     bit      find_timebase_offset = 0;
     bit      timebase_offset_found = 0;
     longint  timebase_offset = 0;
+    // streams under a directed check, and their departures
+    int      watch_port [$];
+    int      watch_lane [$];
+    int      watch_stream [$];
+    int      watched_index [$];
+    longint  watched_due [$];
 
     // earliest pops, for the exact release check
     longint  lane_pop [PORTS][MAX_LANES];
@@ -346,6 +351,12 @@ package txs_bench_pkg;
       departure_t matched;
       string problem;
       longint late;
+      foreach (watch_port[watch])
+        if (watch_port[watch] == port && watch_lane[watch] == int'(word[47:46]) &&
+            watch_stream[watch] == int'(word[45:37])) begin
+          watched_index.push_back(watch);
+          watched_due.push_back(nearest_time(word[36:2], seen));
+        end
       if (port_lost[port])
         return;
       if (is_voided(port)) begin
@@ -390,6 +401,35 @@ package txs_bench_pkg;
           fail($sformatf("port %0d: %s presented %0d cycles after the output was free", port,
                          word_text(word), cycle - free_cycle[port]));
       end
+    endfunction
+
+    function int watch_departures(int port, int lane, int stream);
+      watch_port.push_back(port);
+      watch_lane.push_back(lane);
+      watch_stream.push_back(stream);
+      return watch_port.size() - 1;
+    endfunction
+
+    // The first departure must be at one of the two times, and the next one gap later.
+    function void check_watched(int watch, string label, longint start, longint first_gap, longint other_gap,
+                                longint next_gap);
+      longint seen [$];
+      string expected;
+      foreach (watched_index[entry])
+        if (watched_index[entry] == watch)
+          seen.push_back(watched_due[entry] - start);
+      expected = (first_gap == other_gap) ? $sformatf("S + %0d", first_gap) :
+                 $sformatf("S + %0d or S + %0d", first_gap, other_gap);
+      if (seen.size() < 2)
+        fail($sformatf("port %0d lane %0d stream %0d, %s: %0d departures seen, expected two from %s",
+                       watch_port[watch], watch_lane[watch], watch_stream[watch], label, seen.size(), expected));
+      else if ((seen[0] != first_gap && seen[0] != other_gap) || seen[1] != seen[0] + next_gap)
+        fail($sformatf("port %0d lane %0d stream %0d, %s: departures at S + %0d and S + %0d, expected %s and %0d later",
+                       watch_port[watch], watch_lane[watch], watch_stream[watch], label, seen[0], seen[1], expected,
+                       next_gap));
+      else
+        $display("rearm: port %0d lane %0d stream %0d, %s: departures at S + %0d and S + %0d", watch_port[watch],
+                 watch_lane[watch], watch_stream[watch], label, seen[0], seen[1]);
     endfunction
 
     function bit presented_at_arm_end(int port);
@@ -1972,7 +2012,7 @@ package txs_bench_pkg;
       strict[3] = 0;
       arm_port(3, now - 1700);
 
-      // writes during arming, one surely ahead of its stream's arming pop, and ARM clear
+      // writes during arming, and ARM clear
       arm_port(4, now + 1600);
       context_write(4, lanes - 1, 505, make_context(40, 2, 120, 0, 1));
       context_write(4, 0, 1, make_context(60, 1, 90, 0, 1));
@@ -2006,31 +2046,81 @@ package txs_bench_pkg;
       wait_armed(2);
       core_cycles(400);
 
+      arming_writes();
+      arming_order();
       late_enables();
       final_checks();
     endtask
 
-    // Stream 10 of every lane is disabled through each arming and enabled once its arming pop has surely
-    // issued, so it must stay idle with its written counts until the port is armed again.
+    // Port 5 is armed with new gaps written on either side of arming: stream 20 completed before the ARM
+    // write, stream 30 begun once ARMING reads 0, and stream 509, the last arming pop of its lane, begun
+    // right after the ARM write, which may go either way.
+    task arming_writes();
+      int     port = 5;
+      int     written_before;
+      int     written_during;
+      int     written_after;
+      longint start;
+      context_write(port, 0, 20, make_context(8, 0, 300, 0, 1));
+      context_write(port, 1, 509, make_context(8, 0, 320, 0, 1));
+      context_write(port, lanes - 1, 30, make_context(8, 0, 310, 0, 1));
+      arm_port(port, now + 1600);
+      wait_armed(port);
+      context_write(port, 0, 20, make_context(8, 0, 150, 0, 1));
+      start = now + 1600;
+      arm_port(port, start);
+      written_before = watch_departures(port, 0, 20);
+      written_during = watch_departures(port, 1, 509);
+      written_after = watch_departures(port, lanes - 1, 30);
+      context_write(port, 1, 509, make_context(8, 0, 170, 0, 1));
+      wait_armed(port);
+      context_write(port, lanes - 1, 30, make_context(8, 0, 130, 0, 1));
+      wait_until(start + 600);
+      check_watched(written_before, "written before the ARM write", start, 150, 150, 150);
+      check_watched(written_during, "written during arming", start, 170, 320, 170);
+      check_watched(written_after, "written after arming", start, 310, 310, 130);
+    endtask
+
+    // A lane's arming pops follow stream order, so once a write to stream 11 has missed its arming pop,
+    // the write to stream 10 that follows it must miss its own.
+    task arming_order();
+      for (int port = 0; port < PORTS; port++)
+        for (int lane = 0; lane < lanes; lane++) begin
+          context_write(port, lane, 11, make_context(8, 0, 200, 0, 1));
+          context_write(port, lane, 10, make_context(8, 0, 210, 0, 1));
+        end
+      for (int port = 0; port < PORTS; port++) begin
+        arm_port(port, now + 1600);
+        for (int lane = 0; lane < lanes; lane++) begin
+          context_write(port, lane, 11, make_context(8, 0, 100, 0, 1));
+          context_write(port, lane, 10, make_context(8, 0, 110, 0, 1));
+        end
+      end
+      for (int port = 0; port < PORTS; port++)
+        wait_armed(port);
+      core_cycles(1200);
+    endtask
+
+    // Stream 10 of every lane is disabled through each arming and enabled once ARMING reads 0, so it must
+    // stay idle with its written counts until the port is armed again.
     task late_enables();
       int stream = 10;
       for (int port = 0; port < PORTS; port++)
         for (int lane = 0; lane < lanes; lane++)
           context_write(port, lane, stream, make_context(8, 0, 8, 0, 0));
-      for (int port = 0; port < PORTS; port++) begin
+      for (int port = 0; port < PORTS; port++)
         arm_port(port, now + 1600);
-        core_cycles(250);
+      for (int port = 0; port < PORTS; port++) begin
+        wait_armed(port);
+        strict[port] = 1;
+      end
+      for (int port = 0; port < PORTS; port++)
         for (int lane = 0; lane < lanes; lane++) begin
           stream_context_t enabled = make_context(12 + lane, 2, 70 + 9 * port, 0, 1);
           enabled.frames_sent = 1;
           enabled.bursts_sent = 16'(16'h0A00 + 16 * port + lane);
           context_write(port, lane, stream, enabled);
         end
-      end
-      for (int port = 0; port < PORTS; port++) begin
-        wait_armed(port);
-        strict[port] = 1;
-      end
       core_cycles(300);
       for (int port = 0; port < PORTS; port++)
         for (int lane = 0; lane < lanes; lane++)
@@ -2419,6 +2509,17 @@ package txs_bench_pkg;
         report_tracker(port);
         if (trackers[port].reads_open())
           fail($sformatf("port %0d: a context read was never settled", port));
+      end
+      begin
+        int kept = 0;
+        int evaluated = 0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (trackers[port].most_worlds > kept)
+            kept = trackers[port].most_worlds;
+          if (trackers[port].most_evaluated > evaluated)
+            evaluated = trackers[port].most_evaluated;
+        end
+        $display("model: at most %0d open outcomes kept, %0d evaluated for one word", kept, evaluated);
       end
       $display("release: departures held to their exact cycle %0d %0d %0d %0d %0d %0d", exact_words[0], exact_words[1],
                exact_words[2], exact_words[3], exact_words[4], exact_words[5]);
