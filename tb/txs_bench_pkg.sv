@@ -1375,16 +1375,25 @@ package txs_bench_pkg;
       int     heap_streams = 128;
       longint boundary;
       longint wrap = 64'h1_0000_0000_0000;
+      longint minor;
       boundary = longint'(random_range(1, 8000)) * TIME_SPAN;
-      start_up(boundary - 100000);
+      minor = boundary - TIME_SPAN;
+      start_up(minor + 64'h100_0000 - 4000);
 
       // Fill every lane of port 0 deep into its SRAM levels. Each stream departs twice, with first times
-      // on both sides of the boundary.
+      // on both sides of the boundary. Lone streams of other ports meanwhile cross multiples of 2^24.
       void'($value$plusargs("heap_streams=%d", heap_streams));
-      for (int lane = 0; lane < lanes; lane++)
+      arm_past_boundary(minor + 64'h100_0000, 1, 0, 2, 3);
+      fill_lane(0, 0, heap_streams, 8 * heap_streams, 16 * heap_streams, 2);
+      check_past_boundary(minor + 64'h100_0000, 1, 2);
+      arm_past_boundary(minor + 64'h300_0000, 3, 1, 4, 9);
+      fill_lane(0, 1, heap_streams, 8 * heap_streams, 16 * heap_streams, 2);
+      check_past_boundary(minor + 64'h300_0000, 3, 4);
+      arm_past_boundary(minor + 64'h1_0000_0000, 2, 17, 3, 2);
+      for (int lane = 2; lane < lanes; lane++)
         fill_lane(0, lane, heap_streams, 8 * heap_streams, 16 * heap_streams, 2);
-
       fill_lane(5, lanes - 1, 160, 8 * 160, 16 * 160, 2);
+      check_past_boundary(minor + 64'h1_0000_0000, 2, 3);
       for (int port = 0; port < PORTS; port++) begin
         context_write(port, 0, 10 + port, make_context(64, 4, 150 + 10 * port, 3, 1));
         context_write(port, lanes - 1, 500 - port, make_context(24, 2, 90 + 7 * port, 4, 1));
@@ -1395,7 +1404,7 @@ package txs_bench_pkg;
         arm_port(port, boundary - 150 + 40 * port);
       for (int port = 0; port < 3; port++)
         wait_armed(port);
-      wait_until(boundary + 1300 + 20 * heap_streams);
+      wait_until(boundary + 200 + 20 * heap_streams);
       for (int port = 0; port < 3; port++)
         if (!trackers[port].idle())
           fail($sformatf("port %0d still running after its loop limits", port));
@@ -1411,7 +1420,7 @@ package txs_bench_pkg;
       for (int port = 1; port < 5; port++)
         wait_armed(port);
       held_across(1, 4, boundary);
-      wait_until(boundary + 1600);
+      wait_until(boundary + 1100);
       for (int port = 1; port < 5; port++)
         if (!trackers[port].idle())
           fail($sformatf("port %0d still running after its loop limits", port));
@@ -1423,11 +1432,40 @@ package txs_bench_pkg;
       for (int port = 3; port < PORTS; port++)
         wait_armed(port);
       held_across(3, PORTS - 1, wrap);
-      wait_until(wrap + 1300 + 32 * 160);
+      wait_until(wrap + 200 + 32 * 160);
       for (int port = 3; port < PORTS; port++)
         if (!trackers[port].idle())
           fail($sformatf("port %0d still running after its loop limits", port));
       final_checks();
+    endtask
+
+    // A lone stream of each port, gap 100 and loop limit 2, with its first departure the given number of ticks
+    // past the boundary. Each word enters an empty launch queue, most of them before the boundary.
+    longint exact_before [PORTS];
+
+    task arm_past_boundary(longint boundary, int first_port, int first_offset, int second_port, int second_offset);
+      int ports [2] = '{first_port, second_port};
+      int offsets [2] = '{first_offset, second_offset};
+      foreach (ports[index])
+        context_write(ports[index], 0, 10 + ports[index], make_context(8, 0, 100, 2, 1));
+      load_timebase(boundary - 2400);
+      foreach (ports[index]) begin
+        ready_mode[ports[index]] = READY_ALWAYS;
+        exact_before[ports[index]] = exact_words[ports[index]];
+        arm_port(ports[index], boundary + offsets[index] - 100, 0);
+      end
+    endtask
+
+    task check_past_boundary(longint boundary, int first_port, int second_port);
+      int ports [2] = '{first_port, second_port};
+      wait_until(boundary + 150);
+      foreach (ports[index]) begin
+        int port = ports[index];
+        if (exact_words[port] - exact_before[port] != 2)
+          fail($sformatf("test error: port %0d held %0d departures to their exact cycle across 0x%0h, 2 intended",
+                         port, exact_words[port] - exact_before[port], boundary));
+        ready_mode[port] = READY_RANDOM;
+      end
     endtask
 
     // Hold the outputs from before a boundary until after it, so that departures timed before the boundary
@@ -1481,7 +1519,7 @@ package txs_bench_pkg;
         arm_port(port, now + 1550);
       for (int port = 0; port < 5; port++)
         wait_armed(port);
-      core_cycles(5000);
+      core_cycles(4500);
       if (presented[1] < 4)
         fail($sformatf("port 1: the lone stream departed %0d times in four periods", presented[1]));
       count_check(1);
@@ -1507,6 +1545,18 @@ package txs_bench_pkg;
       context_write(4, 0, 32, make_context(80, 1, 80, 0, 0));
       context_write(5, 1, 33, make_context(24, 3, 70, 0, 1));
 
+      // Three keys of one lane wait in the reinsert queue together, with equal times on port 3 and with
+      // times that enter the queue out of order on port 4. Both loops end before the stall.
+      for (int stream = 0; stream < 3; stream++) begin
+        context_write(3, 1, stream, make_context(8, 0, 100, 4, 1));
+        reinsert_watch[stream] = watch_departures(3, 1, stream);
+      end
+      context_write(4, lanes - 1, 0, make_context(60, 2, 100, 3, 1));
+      context_write(4, lanes - 1, 1, make_context(40, 2, 102, 3, 1));
+      context_write(4, lanes - 1, 2, make_context(50, 2, 104, 3, 1));
+      for (int stream = 0; stream < 3; stream++)
+        reinsert_watch[3 + stream] = watch_departures(4, lanes - 1, stream);
+
       strict[0] = 0;
       arm_port(0, now - 4000);
       for (int port = 1; port < PORTS; port++)
@@ -1514,6 +1564,8 @@ package txs_bench_pkg;
       for (int port = 0; port < PORTS; port++)
         wait_armed(port);
       core_cycles(700);
+      wait_until(longint'(registers.start_time(4)) + 500);
+      check_reinsert_rounds();
 
       // long stall
       for (int port = 1; port < PORTS; port += 2) begin
@@ -1536,12 +1588,30 @@ package txs_bench_pkg;
         strict[port] = 0;
       jump = OVERRUN_LATENESS + 100000;
       load_timebase(now + jump);
-      core_cycles(800);
+      core_cycles(400);
       for (int port = 0; port < PORTS; port++)
         check_status(port, armed[port], overrun_expected[port]);
       arm_port(2, now + 1600);
       final_checks();
     endtask
+
+    // each watched stream departed as often as its loop limit allows
+    int reinsert_watch [6];
+
+    function void check_reinsert_rounds();
+      int expected [6] = '{4, 4, 4, 6, 6, 6};
+      foreach (reinsert_watch[watch]) begin
+        int count = 0;
+        foreach (watched_index[entry])
+          if (watched_index[entry] == reinsert_watch[watch])
+            count++;
+        if (count != expected[watch])
+          fail($sformatf("port %0d lane %0d stream %0d: %0d departures before the stall, %0d expected",
+                         watch_port[reinsert_watch[watch]], watch_lane[reinsert_watch[watch]],
+                         watch_stream[reinsert_watch[watch]], count, expected[watch]));
+      end
+      $display("order: %0d departures of the reinsert queue streams", watched_index.size());
+    endfunction
 
     // register map
     task register_map_checks();
@@ -2098,7 +2168,7 @@ package txs_bench_pkg;
       end
       for (int port = 0; port < PORTS; port++)
         wait_armed(port);
-      core_cycles(1200);
+      core_cycles(300);
     endtask
 
     // Stream 10 of every lane is disabled through each arming and enabled once ARMING reads 0, so it must
@@ -2309,6 +2379,22 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // A context write is the port's first core access after core_rst_n, and reaches it while its lanes still
+    // clear their SRAMs. The idle hclk cycles move the access against the lanes' phases.
+    int first_writes_left = 0;
+
+    task first_access_write(int port, int idle);
+      int stream = 40 + 37 * idle + port;
+      stream_context_t written = make_context(8 + 5 * idle, 3 * port + idle, 100 + 13 * idle, idle + 1, 1);
+      written.frames_sent = 16'(idle + 1);
+      written.bursts_sent = 16'(16'h0A50 + 16 * port + idle);
+      hclk_cycles(idle);
+      if (now > 200)
+        fail($sformatf("test error: port %0d context write starts %0d cycles after core_rst_n", port, now));
+      context_write(port, 0, stream, written);
+      context_check(port, 0, stream);
+    endtask
+
     // reset sweeps
     task sweep_access(bit core, bit fabric, bit status_access, real offset);
       bus_transfer_t list [$];
@@ -2348,9 +2434,13 @@ package txs_bench_pkg;
                        access_text(list[0]), list[0].finish_time));
       if (!core && list[0].done && !list[0].aborted && list[0].error)
         fail($sformatf("%s answered ERROR around hresetn", access_text(list[0])));
-      if (core)
+      if (core) begin
         wait_core_ready();
-      else
+        if (first_writes_left > 0) begin
+          first_writes_left--;
+          first_access_write(first_writes_left % 2, first_writes_left / 2);
+        end
+      end else
         hclk_cycles(3);
       if (fabric) begin
         list.delete();
@@ -2408,9 +2498,13 @@ package txs_bench_pkg;
       span_write = access_span(list[0]);
       $display("sweep: STATUS read %0.1f ns, CTX_CMD write %0.1f ns", span_status, span_write);
       case (kind)
-        "core":
+        "core": begin
+          first_writes_left = 8;
           for (real offset = -3 * core_period; offset <= span_status + 2 * core_period; offset += core_period)
             sweep_access(1, 0, 1, offset);
+          if (first_writes_left != 0)
+            fail($sformatf("test error: %0d context writes after core_rst_n left out", first_writes_left));
+        end
         "fabric": begin
           for (real offset = -HCLK_PERIOD; offset <= span_write + HCLK_PERIOD; offset += HCLK_PERIOD)
             sweep_access(0, 1, 0, offset);

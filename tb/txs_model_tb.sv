@@ -213,13 +213,20 @@ module txs_model_tb;
       tracker = new(0, 2);
       tracker.write_begin(1, stream, make_context(8, 1, 70, 0, 1), 0);
       tracker.write_end(1, stream, 0);
+      // the write of variant 1 completes before the ARM write begins
+      if (variant == 1) begin
+        tracker.write_begin(1, stream, make_context(8, 1, 50, 0, 1), 40);
+        tracker.write_end(1, stream, 90);
+      end
       tracker.arm_end(35'd2000, 0, 0, 100);
-      tracker.write_begin(1, stream, make_context(8, 1, 50, 0, 1), 150);
-      tracker.write_end(1, stream, 250);
+      if (variant != 1) begin
+        tracker.write_begin(1, stream, make_context(8, 1, 50, 0, 1), 150);
+        tracker.write_end(1, stream, 250);
+      end
       case (variant)
         0: begin
           words = '{make_departure(1, 400, 2050, 1, 0), make_departure(1, 400, 2100, 1, 0)};
-          expect_sequence(tracker, "write ahead of its stream's arming pop", words);
+          expect_sequence(tracker, "write during arming, used by the arming pop", words);
         end
         1: begin
           words = '{make_departure(1, 400, 2070, 1, 0)};
@@ -236,14 +243,17 @@ module txs_model_tb;
       endcase
     end
 
-    // enables while the port arms, with the ARM command completing at 160
+    // Enables while the port arms, with the ARM command completing at 160. The second begins more than
+    // ARM_LIMIT_CYCLES after the ARM write, so arming has surely completed.
     for (int variant = 0; variant < 2; variant++) begin
+      longint begin_at;
+      begin_at = variant == 0 ? 200 : 100 + ARM_LIMIT_CYCLES + 1;
       tracker = new(0, 2);
       tracker.write_begin(1, 3, make_context(8, 1, 70, 0, 0), 0);
       tracker.write_end(1, 3, 0);
       tracker.arm_end(35'd2000, 160, 0, 100);
-      tracker.write_begin(1, 3, make_context(8, 1, 50, 0, 1), variant == 0 ? 200 : 600);
-      tracker.write_end(1, 3, variant == 0 ? 300 : 700);
+      tracker.write_begin(1, 3, make_context(8, 1, 50, 0, 1), begin_at);
+      tracker.write_end(1, 3, begin_at + 100);
       words = '{make_departure(1, 3, 2050, 1, 0)};
       if (variant == 0)
         expect_sequence(tracker, "enable that may precede its stream's arming pop", words);
