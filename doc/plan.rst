@@ -592,8 +592,9 @@ Mutants that no port sees
 -------------------------
 
 The sign-off mutation check leaves survivors within its bars. Those below
-change nothing that a port can show, for the reason given. Numbers are those
-of the last run at each level and move with the draw.
+change nothing that a port can show, for the reason given, which comes from
+a reading of the RTL and its netlist, and for top 3 from traced runs too.
+Numbers are those of the last run at each level.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +630,14 @@ of the last run at each level and move with the draw.
      - The held port is loaded with the request toggle and changes only at
        the next request, which waits for this access to finish, so the
        field holds the same value at decode either way.
+   * - Top 109: bit 39 of the launch queues' copy of the timebase taken as
+       1 at a load without a carry from the low half
+     - The launch queues count 2^39 ticks ahead of the pins' timebase
+     - Each entry's time is extended to 48 bits from that same copy, so
+       every release and order decision compares two values with the same
+       offset, and only the low 35 bits meet the partitions' times. The
+       48-bit wrap moves with the copy and is handled there as at the true
+       one.
    * - Partition 90: one lane's arming flag for the next reinsert stuck at 1
      - Every reinsert is counted as an arming reinsert
      - During arming every reinsert is one. Reinserts before an arming
