@@ -7,8 +7,10 @@ places the top in the L outline around its time-sync unit, feeds the supplies
 at bumps over the top's M8 and M9 straps, and connects the AHB-Lite slave, the
 time-sync unit's timebase and the six frame builders.
 
-The layout of record is run R11 for the top and the partition of S04, which
-R11 uses unchanged. Figures below name the run they come from.
+The layouts of record are those of S07 (partition) and S08 (top), made by one
+``make signoff`` from a clean checkout of commit 9459363. They are equal to
+the partition of S04 and the top of R11, whose figures below therefore hold
+for them. Figures below name the run they come from.
 
 Hand-off views
 --------------
@@ -548,8 +550,61 @@ current at one node in the middle of each supply pin shape, and each
 partition's 212.6 mW then runs along 0.288 um straps to its centre line,
 which no cell of the partition does. It read 12.6% (VDD) and 12.2% (VSS) on
 the R06 grid (S06), and 1.0% instead of 9.5% on the R08 trial grid once only
-the partitions' pins were cut into pieces (R10), and it has not run on the
-R11 grid.
+the partitions' pins were cut into pieces (R10), and 8.4% (VDD) and 7.3% (VSS)
+on the R11 grid (S08).
+
+Timing exceptions
+-----------------
+
+Each exception in the constraints carries its reason beside it. Two need a
+proof, because they lie inside one clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Proof
+   * - In ``func``, no path from ``core_clk`` through the partitions'
+       ``scan_in`` pins (the link into ``u_port0`` from the top's ``hclk``
+       segment keeps the crossing's bound)
+     - The partition's sign-off equivalence check, last passed in S04,
+       proves its final netlist equal to its RTL with ``scan_en`` at 0, and
+       the RTL never reads ``scan_in``, so no register or output of a
+       partition depends on it in that mode.
+   * - In ``func``, the reset inputs are bounded by one core period only up to
+       their synchronizers
+     - The synchronizers release the resets synchronously, and the sign-off
+       crossing check confirms that the raw resets reach only those chains.
+       In ``shift``, ``test_mode`` passes the pins to the registers, and they
+       are bounded by one shift period, since the tester changes them only
+       between shifts.
+
+Known limits
+------------
+
+Loading the timebase with an earlier time while a port is armed voids that
+port's order and on-time release until it is armed again (*Burnet-TXS
+interface*, section Requests that meet). Only 32-bit AHB-Lite transfers are
+supported.
+
+Items not signed off
+--------------------
+
+The partition is signed off (S07, SIGNOFF PASS, and SIGNOFF PASS at its
+release bars). The top is not, and can't be while the sign-off command's
+``ir`` row stands. Every other check of the top passed in S08 (SIGNOFF OPEN,
+27 checks passed), and so did the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Reason
+   * - Static IR drop by the sign-off command
+     - top
+     - A tool row, for the reason given under Power. The project's own check
+       stands in and meets the top's share and the sum (S08).
 
 Timing exceptions
 -----------------

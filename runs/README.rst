@@ -175,3 +175,23 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      -
      - 194,186 with the partitions
+   * - S07
+     - txs_port
+     - full sign-off from a clean checkout (9459363), SIGNOFF PASS; release
+       bars SIGNOFF PASS
+     - +6.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 20,482
+   * - S08
+     - burnet_txs
+     - full sign-off from the same checkout, SIGNOFF OPEN (ir, tool row);
+       every own check passes
+     - 0.0 (latches that borrow)
+     - 0
+     - +18.1
+     - 0
+     - 0 judged
+     - 194,186 with the partitions

@@ -2,18 +2,19 @@ name,figure,value
 burnet_txs,bench_lane_interval_cycles,2
 burnet_txs,bench_loop_cycles,8
 burnet_txs,bench_port_mdeps,596
-burnet_txs,cell_area_um2,8461.49
+burnet_txs,cell_area_um2,8402.54
 burnet_txs,core_area_um2,311132
 burnet_txs,die_area_um2,327613
-burnet_txs,excepted_endpoints,2678
+burnet_txs,excepted_endpoints,2056
 burnet_txs,exceptions,11
-burnet_txs,hold_slack_ns,0.01795
+burnet_txs,hold_slack_ns,0.018075
 burnet_txs,max_delays_ns,10.8695
 burnet_txs,period_ns,0.8695
+burnet_txs,power_mw,1290.73
 burnet_txs,setup_slack_ns,0
 burnet_txs,synth_cells,30140
-burnet_txs,timed_endpoints,55522
-burnet_txs,wire_length_um,570488
+burnet_txs,timed_endpoints,55608
+burnet_txs,wire_length_um,561034
 txs_port,bench_lane_interval_cycles,2
 txs_port,bench_loop_cycles,8
 txs_port,bench_port_mdeps,596
