@@ -593,7 +593,8 @@ Items not signed off
 The partition is signed off (S07, SIGNOFF PASS, and SIGNOFF PASS at its
 release bars). The top is not, and can't be while the sign-off command's
 ``ir`` row stands. Every other check of the top passed in S08 (SIGNOFF OPEN,
-27 checks passed), and so did the project's own checks.
+27 checks passed), and so did the project's own checks. At its release bars
+the top reads SIGNOFF FAIL for that row alone.
 
 .. list-table::
    :header-rows: 1

@@ -74,4 +74,12 @@ on those files: lock, design and bench passed at both levels, top mutants
 netlists at b954511. The layout checks do not depend on the bench.
 
 Release runs on the clean checkout: ``signoff run --release`` on the
-partition gave SIGNOFF PASS (28 passed, 65 minutes).
+partition gave SIGNOFF PASS (28 passed, 65 minutes). On the top it gave
+SIGNOFF FAIL (96 minutes), with ``ir`` the only failure, since a release
+takes no pending row:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5754 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL burnet_txs (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
