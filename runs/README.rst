@@ -195,3 +195,24 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 194,186 with the partitions
+   * - S09
+     - txs_port
+     - release 1.0: full sign-off from a clean checkout (a2932ff), SIGNOFF
+       PASS; release bars SIGNOFF PASS
+     - +6.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 20,482
+   * - S10
+     - burnet_txs
+     - release 1.0: full sign-off from the same checkout, SIGNOFF OPEN (ir,
+       tool row); release bars SIGNOFF FAIL on ir alone; every own check
+       passes
+     - 0.0 (latches that borrow)
+     - 0
+     - +18.1
+     - 0
+     - 0 judged
+     - 194,186 with the partitions
