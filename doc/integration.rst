@@ -7,10 +7,11 @@ places the top in the L outline around its time-sync unit, feeds the supplies
 at bumps over the top's M8 and M9 straps, and connects the AHB-Lite slave, the
 time-sync unit's timebase and the six frame builders.
 
-The layouts of record are those of S07 (partition) and S08 (top), made by one
-``make signoff`` from a clean checkout of commit 9459363. They are equal to
-the partition of S04 and the top of R11, whose figures below therefore hold
-for them. Figures below name the run they come from.
+The layouts of release 1.0 are those of S09 (partition) and S10 (top), made
+by one ``make signoff`` from a clean checkout of commit a2932ff. They are bit
+for bit equal to those of S07 and S08 (commit 9459363), and so to the
+partition of S04 and the top of R11, whose figures below therefore hold for
+them. Figures below name the run they come from.
 
 Hand-off views
 --------------
@@ -551,7 +552,7 @@ partition's 212.6 mW then runs along 0.288 um straps to its centre line,
 which no cell of the partition does. It read 12.6% (VDD) and 12.2% (VSS) on
 the R06 grid (S06), and 1.0% instead of 9.5% on the R08 trial grid once only
 the partitions' pins were cut into pieces (R10), and 8.4% (VDD) and 7.3% (VSS)
-on the R11 grid (S08).
+on the R11 grid (S08, and again in S10 at release 1.0).
 
 Timing exceptions
 -----------------
@@ -567,7 +568,7 @@ proof, because they lie inside one clock:
    * - In ``func``, no path from ``core_clk`` through the partitions'
        ``scan_in`` pins (the link into ``u_port0`` from the top's ``hclk``
        segment keeps the crossing's bound)
-     - The partition's sign-off equivalence check, last passed in S04,
+     - The partition's sign-off equivalence check, last passed in S09,
        proves its final netlist equal to its RTL with ``scan_en`` at 0, and
        the RTL never reads ``scan_in``, so no register or output of a
        partition depends on it in that mode.
@@ -590,11 +591,12 @@ supported.
 Items not signed off
 --------------------
 
-The partition is signed off (S07, SIGNOFF PASS, and SIGNOFF PASS at its
+The partition is signed off (S09, SIGNOFF PASS, and SIGNOFF PASS at its
 release bars). The top is not, and can't be while the sign-off command's
-``ir`` row stands. Every other check of the top passed in S08 (SIGNOFF OPEN,
-27 checks passed), and so did the project's own checks. At its release bars
-the top reads SIGNOFF FAIL for that row alone.
+``ir`` row stands. Every other check of the top passed in S10 (SIGNOFF OPEN,
+29 checks passed), and so did the project's own checks. At its release bars
+the top reads SIGNOFF FAIL for that row alone. Release 1.0 goes out with
+this item open.
 
 .. list-table::
    :header-rows: 1
@@ -604,66 +606,6 @@ the top reads SIGNOFF FAIL for that row alone.
      - Reason
    * - Static IR drop by the sign-off command
      - top
-     - A tool row, for the reason given under Power. The project's own check
-       stands in and meets the top's share and the sum (S08).
-
-Timing exceptions
------------------
-
-Each exception in the constraints carries its reason beside it. Two need a
-proof, because they lie inside one clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Exception
-     - Proof
-   * - In ``func``, no path from ``core_clk`` through the partitions'
-       ``scan_in`` pins (the link into ``u_port0`` from the top's ``hclk``
-       segment keeps the crossing's bound)
-     - The partition's sign-off equivalence check, last passed in S04,
-       proves its final netlist equal to its RTL with ``scan_en`` at 0, and
-       the RTL never reads ``scan_in``, so no register or output of a
-       partition depends on it in that mode.
-   * - In ``func``, the reset inputs are bounded by one core period only up to
-       their synchronizers
-     - The synchronizers release the resets synchronously, and the sign-off
-       crossing check confirms that the raw resets reach only those chains.
-       In ``shift``, ``test_mode`` passes the pins to the registers, and they
-       are bounded by one shift period, since the tester changes them only
-       between shifts.
-
-Known limits
-------------
-
-Loading the timebase with an earlier time while a port is armed voids that
-port's order and on-time release until it is armed again (*Burnet-TXS
-interface*, section Requests that meet). Only 32-bit AHB-Lite transfers are
-supported.
-
-Items not signed off
---------------------
-
-The partition is signed off (S04, SIGNOFF PASS). The top is not, and can't
-be while the sign-off command's ``ir`` row stands.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Level
-     - Reason
-   * - Static IR drop by the sign-off command
-     - top
-     - A tool row, for the reason given under Power. The project's own check
-       stands in and meets the top's share and the sum on R11.
-   * - Sign-off of the R11 layout
-     - top
-     - Not yet run. The top's layout and logic checks last passed in S05 and
-       its gate-level simulation and power in S06, both on earlier layouts.
-       The flow reports setup met at SS (latches that borrow at 0 ps), hold
-       +20.1 ps at FF and no router violation on R11.
-   * - ``make signoff`` from a clean checkout
-     - both
-     - Not yet finished on the current flow. The partition's last full
-       sign-off is S04.
+     - A tool row, for the reason given under Power: it read 8.38% (VDD) and
+       7.30% (VSS) again in S10. The project's own check stands in and meets
+       the top's share and the sum (S10: 2.02% and 2.64%).
