@@ -5,12 +5,14 @@ set -u
 out=${RESET_CHECKS_DIR:-build/reset_checks}
 seeds=${RESET_CHECKS_SEEDS:-"1 2 3"}
 jobs=${RESET_CHECKS_JOBS:-4}
+design=${RESET_CHECKS_DESIGN:-design.json}
+xcheck=${RESET_CHECKS_XCHECK:-tb/reset_xcheck_tb.sv}
 mkdir -p "$out" || exit 1
 
 # file lists
-python3 - "$out" <<'EOF' || exit 1
+python3 - "$out" "$design" <<'EOF' || exit 1
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 with open(sys.argv[1] + "/design.f", "w") as design_list:
     design_list.write("\n".join(design["files"]) + "\n")
 with open(sys.argv[1] + "/bench.f", "w") as bench_list:
@@ -29,7 +31,7 @@ for seed in $seeds; do
   for test in resets sweep_core sweep_fabric sweep_both; do
     echo "$test.$seed $seed burnet_txs_tb -f $out/bench.f +test=$test +period_ns=$period" >> "$out/runs.txt"
   done
-  echo "xcheck.$seed $seed reset_xcheck_tb tb/reset_xcheck_tb.sv +seed=$seed" >> "$out/runs.txt"
+  echo "xcheck.$seed $seed reset_xcheck_tb $xcheck +seed=$seed" >> "$out/runs.txt"
 done
 
 run_one() {
