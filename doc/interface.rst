@@ -123,6 +123,31 @@ stays until it is transferred, and may therefore come before the first
 departure of the new schedule. No other departure of the old schedule is
 presented after the arming command has completed on the bus.
 
+Late departures
+---------------
+
+Added in release 1.1. A transfer at ``dep<k>`` is late when the timebase of
+its cycle is later than the word's departure time, and ``PORTk_LATE`` counts
+the late transfers. The departure time is taken as the 48-bit value nearest
+that timebase whose low 35 bits are the word's time field, the rule that the
+launch queues use. A word transferred in the cycle whose timebase equals its
+time is on time. A word is late whether it reached the launch queue late or
+waited for ``dep<k>_ready``, and the word held at the pins across an ``ARM``
+write is judged by the same rule when it is transferred. A word presented
+before its time, which only an earlier ``tsu_start`` load allows, is not
+late. A transfer in the cycle that a ``tsu_start`` load begins is judged
+against the timebase that the load replaced, which is the previous cycle's
+plus one, as the launch queues judge their releases until the cycle after a
+load.
+
+The rule counts a word as late when it leaves 1 to 2^34 - 1 ticks after its
+time, so a word more than 2^33 ticks late, which also sets ``OVERRUN``, is
+still counted. A word that leaves 2^34 ticks or more after its time (about
+15 s with ``dep<k>_ready`` held low) is judged against the wrong 48-bit value.
+
+Arming does not clear the count, and ``core_rst_n`` does. The count wraps
+after 2^32 late transfers.
+
 AHB-Lite slave
 --------------
 
@@ -227,6 +252,13 @@ Registers
      - core
      - departures transferred at ``dep<k>`` since ``core_rst_n``, 32 bits,
        wrapping
+   * - 0x114 + 0x20k
+     - ``PORTk_LATE``
+     - RO
+     - core
+     - departures transferred at ``dep<k>`` after their time (see
+       `Late departures`_), since ``core_rst_n``, 32 bits, wrapping.
+       Added in release 1.1
 
 Fabric-side registers are 0 after ``hresetn``. Write-only registers read as 0,
 and writes to read-only registers are ignored. An access to a core-side
@@ -296,6 +328,11 @@ Requests that meet
      - The access completes in the core domain or not at all. Read data that
        returns after the reset is discarded, and no new core access starts
        until the core domain has finished the old one.
+   * - ``PORTk_COUNT`` or ``PORTk_LATE`` read during traffic
+     - Order is free within the access. The value includes every transfer at
+       ``dep<k>`` before the read's address phase and none after its data
+       phase has ended, and each value that it can return is the count at
+       one cycle between them. ``PORTk_LATE`` was added in release 1.1.
    * - ``core_rst_n`` during a core access
      - The access ends with ERROR, unless the core domain had already
        performed it and its acknowledge had reached the fabric side.

@@ -371,6 +371,45 @@ partition and the launch queue by boundary and pipeline registers. On both
 links the receiver sizes its buffer for the round trip of its registered ready,
 so no word is lost or repeated whatever the ready pattern at the pins.
 
+Late-departure counts
+---------------------
+
+Added in release 1.1 by ECO 1. Each output stage counts the transfers at its
+pins that leave after their time (``PORTk_LATE``, whose rule *Burnet-TXS
+interface* gives under "Late departures"). It judges a transfer in the cycle
+after it, against its port's launch queue's local copy of the timebase, which
+then runs five ahead of the transfer's cycle. The output stage copies the
+time field of every word that it presents, plus five, and subtracts that
+copy from the local time, modulo 2^35. The transfer is late when the
+difference is 1 to 2^34 - 1. The subtraction is taken in three parts of 12,
+12 and 11 bits, the upper two with and without a borrow in, and the parts'
+zero, borrow and sign flags are joined a cycle later. The verdict is
+registered and added to a 32-bit count in the next cycle, so a transfer
+reaches ``PORTk_LATE`` four cycles after its edge and ``PORTk_COUNT`` two.
+The local time follows a ``tsu_start`` load from the cycle after the load
+cycle, so a transfer in the load cycle is judged against the timebase that
+the load replaced. The count takes no wire from the timebase unit, whose
+corner of the strip at the mouth of the channel between partitions 1 and 2
+has no routing to spare.
+
+The count is read like ``PORTk_COUNT``: the bridge's core side decodes the
+read as a local counter read that goes to no partition, and the port's return
+register takes the late count in place of the transfer count. The output
+stage's reset clears it, and arming does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers added in release 1.1
+   * - Output stage, each port
+     - time of the presented word plus five (35), transfer (1), flags of the
+       parts (10), verdict (1), count (32)
+   * - Port return path, each port
+     - kind of counter read (1)
+   * - Bridge, core side
+     - decoded late-count read (1)
+
 Resets
 ------
 
@@ -485,6 +524,14 @@ the width and leave about 20 um of logic for each lane. A strip along the
 north edge holds the port merge, the configuration slave and the boundary
 registers, and every signal pin is on the north edge. Macros are never
 rotated.
+
+.. image:: images/txs_port.png
+   :width: 250
+   :alt: routed txs_port partition
+
+The routed partition of release 1.0 (S07, bit for bit S09's layout): the
+three lane slices, each with its context column and its heap column, and the
+merge and boundary registers along the north edge.
 
 The top's bounding box is 728 x 450 um with its northeast quarter
 (364 x 225 um) removed for the chip's time-sync unit. The routed partition is
