@@ -250,3 +250,6 @@ tool-versions:
 include flow/timing_reports.mk
 include flow/handoff.mk
 include flow/ir.mk
+include tools/equiv.mk
+include flow/eco.mk
+include flow/eco_checks.mk

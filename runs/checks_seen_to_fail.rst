@@ -73,3 +73,43 @@ Each of the project's own checks was run once on a bad input to see it fail.
      - the abstract as the writer gives it, one rectangle a layer over the
        bounding box
      - 13 obstructions in the notch, exit 1
+
+Equivalence of the routed netlists
+----------------------------------
+
+The proofs of ``make equiv-txs_port`` and ``make equiv-burnet_txs`` were run
+on copies of the release 1.0 routed netlists in which exactly one gate before
+a register's D pin was turned into the other function of its pair, at the
+same drive. ``make equiv-fail-txs_port`` and ``make equiv-fail-burnet_txs``
+write these copies and rerun the proofs, and pass only when the second job
+(routed against synthesized netlist) fails at the changed register. In both
+copies the first job (RTL against synthesized netlist) still passed, since
+it does not read the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changed gate
+     - Reported
+     - Result
+   * - ``txs_port``
+     - ``_48961_``, AND2x2_ASAP7_75t_R turned into OR2x2_ASAP7_75t_R,
+       whose only reader is the D pin of ``u_config.ctx_req_reg[2]``
+     - one point that differs, the data of ``u_config.ctx_req_reg[2]``,
+       1 against 0; first suspect ``_48961_``
+     - exit 2 (no answer) after 9.3 s; the proof target would fail
+   * - ``burnet_txs``
+     - ``_33478_``, NAND2x1_ASAP7_75t_R turned into NOR2x1_ASAP7_75t_R,
+       before the D pin of ``u_bridge_core.step_rdata[3]``
+     - 13 points that differ, the reason naming the data of
+       ``u_bridge_core.step_rdata[3]``; first suspect ``_33478_``
+     - exit 2 (no answer) after 17.2 s; the proof target would fail
+
+Neither copy ended as exit 1 (a difference). Once a difference is found the
+checker counts the copies of clock gates as registers without partner, so a
+real fault in the routed netlist ends as no answer, and the proof target
+fails on every exit but 0. At the top, 12 of the 13 points are registers of
+the AHB slave and the bridge that the checker then paired by behaviour
+rather than by name. The lines that the checker printed are quoted in
+Tools, section Equivalence.

@@ -30,15 +30,23 @@ step() {
 signoff_step() {
     local level=$1
     local checks=$2
-    signoff run "signoff/$level.toml" --only "$checks" --out "$BUILD/signoff/ci_${level}_function" -j "$THREADS"
+    shift 2
+    signoff run "signoff/$level.toml" --only "$checks" --out "$BUILD/signoff/ci_${level}_function" -j "$THREADS" "$@"
 }
 
 step function-txs_port signoff_step txs_port lock,design,bench,coverage,mutants
 step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,mutants
 
+# ECO 1 (release 1.1): the same function checks on the patched copy of the
+# design; its layout runs in make signoff, since CI would outgrow its time
+step eco-tree make BUILD="$BUILD" eco-tree
+step function-burnet_txs_eco1 signoff_step burnet_txs_eco1 lock,design,bench,coverage,mutants -D tree="$BUILD/eco1/tree"
+
 # the flow: both levels through routing to GDS
 step flow-txs_port make BUILD="$BUILD" THREADS="$THREADS" partition "$BUILD/txs_port/final.v"
+step equiv-txs_port make BUILD="$BUILD" THREADS="$THREADS" equiv-txs_port
 step flow-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" timing-burnet_txs gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
+step equiv-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" equiv-burnet_txs
 step flow-results python3 scripts/flow_results.py --build "$BUILD" txs_port burnet_txs
 step early-txs_port make BUILD="$BUILD" early-txs_port
 step early-burnet_txs make BUILD="$BUILD" early-burnet_txs

@@ -25,6 +25,7 @@ TOP_ONLY_MODULES = {"burnet_txs"}
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build")
+    parser.add_argument("--design", default="design.json", help="design description with the RTL and bench files")
     parser.add_argument("--netlists", nargs="+", default=["synth", "final"])
     parser.add_argument("--tests", nargs="+", default=["config", "arm", "workload"])
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a run")
@@ -44,7 +45,7 @@ def main():
         print("--vcd takes one netlist, one test and GATE_SIM_DUMP")
         print("0 passed, 1 failed")
         return 1
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     period = design["clocks"][0]["period_ns"]
     partition_files = [path for path in design["files"]
                        if os.path.splitext(os.path.basename(path))[0] not in TOP_ONLY_MODULES]

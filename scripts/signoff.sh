@@ -1,13 +1,21 @@
 #!/bin/bash
 # both levels from RTL to GDS, the sign-off command on each, partition first,
-# and the project's own checks on the final layouts
+# and the project's own checks on the final layouts. With 1.1 (the default)
+# the top is release 1.0's routed top with ECO 1 on it; with 1.0 it is
+# release 1.0's top as released.
 set -u
 cd "$(dirname "$0")/.."
+
+RELEASE=${1:-1.1}
+case $RELEASE in
+    1.0|1.1) ;;
+    *) echo "release 1.0 or 1.1, not $RELEASE"; exit 2 ;;
+esac
 
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
 JOBS=${SIGNOFF_JOBS:-4}
-LOGS=$BUILD/signoff_logs
+LOGS=$BUILD/signoff_logs_$RELEASE
 mkdir -p "$LOGS"
 passed=0
 failed=0
@@ -33,7 +41,11 @@ step() {
 signoff_level() {
     local level=$1
     local report=$BUILD/signoff/$level
-    signoff run "signoff/$level.toml" --out "$report" -j "$JOBS" ${SIGNOFF_RECORD:+--record} | tee "$LOGS/$level.verdict"
+    local tree=()
+    if [ "$level" = burnet_txs_eco1 ]; then
+        tree=(-D "tree=$BUILD/eco1/tree")
+    fi
+    signoff run "signoff/$level.toml" --out "$report" -j "$JOBS" "${tree[@]}" ${SIGNOFF_RECORD:+--record} | tee "$LOGS/$level.verdict"
     grep -q "^SIGNOFF PASS" "$LOGS/$level.verdict"
 }
 
@@ -46,6 +58,10 @@ layout() {
 # the top's sign-off and the project's own checks side by side
 step layout-txs_port layout partition "$BUILD/txs_port/final.v"
 step layout-burnet_txs layout gds-burnet_txs picture-burnet_txs "$BUILD/burnet_txs/final.v"
+if [ "$RELEASE" = 1.1 ]; then
+    step layout-burnet_txs_eco1 layout eco
+    step frozen-burnet_txs_eco1 layout eco-frozen-check
+fi
 step signoff-txs_port signoff_level txs_port
 
 results=$LOGS/results
@@ -55,20 +71,40 @@ background() {
     shift
     step "$name" "$@" >> "$results.$name"
 }
-background signoff-burnet_txs signoff_level burnet_txs &
-{
-    for check in "scan-sim-txs_port layout scan-sim-txs_port" \
-                 "scan-sim-burnet_txs layout scan-sim-burnet_txs" \
-                 "reset-checks bash tools/reset_checks.sh" \
-                 "flat-timing layout flat-timing" \
-                 "timing-reports layout timing-reports" \
-                 "gate-sim-burnet_txs layout gate-sim-burnet_txs" \
-                 "ir-burnet_txs layout ir-top IR_PARTITION_FIGURES=$BUILD/signoff/txs_port/report.json" \
-                 "slvt python3 scripts/slvt_share.py $BUILD/txs_port/final.def $BUILD/burnet_txs/final.def" \
-                 "floorplan python3 scripts/check_floorplan.py --build $BUILD txs_port burnet_txs"; do
-        background $check
-    done
-} &
+if [ "$RELEASE" = 1.0 ]; then
+    background signoff-burnet_txs signoff_level burnet_txs &
+    {
+        for check in "scan-sim-txs_port layout scan-sim-txs_port" \
+                     "scan-sim-burnet_txs layout scan-sim-burnet_txs" \
+                     "equiv-txs_port layout equiv-txs_port" \
+                     "equiv-burnet_txs layout equiv-burnet_txs" \
+                     "reset-checks bash tools/reset_checks.sh" \
+                     "flat-timing layout flat-timing" \
+                     "timing-reports layout timing-reports" \
+                     "gate-sim-burnet_txs layout gate-sim-burnet_txs" \
+                     "ir-burnet_txs layout ir-top IR_PARTITION_FIGURES=$BUILD/signoff/txs_port/report.json" \
+                     "slvt python3 scripts/slvt_share.py $BUILD/txs_port/final.def $BUILD/burnet_txs/final.def" \
+                     "floorplan python3 scripts/check_floorplan.py --build $BUILD txs_port burnet_txs"; do
+            background $check
+        done
+    } &
+else
+    background signoff-burnet_txs_eco1 signoff_level burnet_txs_eco1 &
+    {
+        for check in "scan-sim-txs_port layout scan-sim-txs_port" \
+                     "scan-sim-eco layout scan-sim-eco" \
+                     "equiv-txs_port layout equiv-txs_port" \
+                     "equiv-eco1 layout equiv-eco1" \
+                     "reset-checks-eco layout reset-checks-eco" \
+                     "flat-timing-eco layout flat-timing-eco" \
+                     "gate-sim-eco layout gate-sim-eco" \
+                     "ir-eco layout ir-eco IR_PARTITION_FIGURES=$BUILD/signoff/txs_port/report.json" \
+                     "slvt-eco layout slvt-eco" \
+                     "floorplan-eco layout floorplan-eco"; do
+            background $check
+        done
+    } &
+fi
 wait
 
 # tally what the background steps printed
