@@ -121,3 +121,10 @@ eco-tree: $(ECO_TREE)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
 eco-cone: $(ECO_BUILD)/cone.tcl
 eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds $(ECO_BUILD)/$(ECO).png
+
+# the small picture of release 1.1's top for the documents, committed
+doc/images/$(TOP)_1.1.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(PARTITION_VIEWS))" \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(ECO_BUILD)/reports/doc_picture.log 2>&1

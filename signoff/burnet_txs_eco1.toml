@@ -45,7 +45,7 @@ reason = "the scan chains are stitched after placement, so the RTL ties scan_out
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["top_reset_n", "g_port*port_reset_n", "g_port*output_reset_n", "u_timebase.partition_lead", "u_timebase.queue_lead", "u_timebase.start_pin", "u_timebase.last_time"]
+to = ["top_reset_n", "g_port*port_reset_n", "g_port*output_reset_n", "u_timebase.partition_lead", "u_timebase.queue_lead", "u_timebase.start_pin"]
 modes = ["func"]
 reason = "the synchronizer asserts the core reset asynchronously into these registers' synchronous resets; the reset lasts at least 16 core cycles with the clock running, so a register that takes the edge late is reset at the next one, and the release is synchronous"
 
