@@ -128,3 +128,19 @@ doc/images/$(TOP)_1.1.png: $(ECO_BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(PARTITION_VIEWS))" \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(ECO_BUILD)/reports/doc_picture.log 2>&1
+
+# release 1.1's views for chip integration: the hand-off rules run on a
+# build folder of links, with the ECO's top and the released partition, whose
+# files are taken as they stand
+ECO_HANDOFF_VIEW = $(ECO_BUILD)/handoff_view
+ECO_HANDOFF_FILES = final.odb final.gds final.v final.spef final.def
+ECO_HANDOFF_KEEP = $(addprefix $(ECO_HANDOFF_VIEW)/$(TOP)/,$(ECO_HANDOFF_FILES)) \
+	$(addprefix $(ECO_HANDOFF_VIEW)/$(PARTITION)/,$(ECO_HANDOFF_FILES) views/$(PARTITION).lef \
+	$(foreach corner,ss tt ff,views/$(PARTITION)_$(corner).lib))
+
+.PHONY: handoff-1.1
+handoff-1.1: $(addprefix $(ECO_BUILD)/,$(ECO_HANDOFF_FILES)) $(addprefix $(BUILD)/$(PARTITION)/,$(ECO_HANDOFF_FILES))
+	@mkdir -p $(ECO_HANDOFF_VIEW)/$(TOP)
+	@for name in $(ECO_HANDOFF_FILES); do ln -sfnr $(ECO_BUILD)/$$name $(ECO_HANDOFF_VIEW)/$(TOP)/$$name || exit 1; done
+	@ln -sfnr $(BUILD)/$(PARTITION) $(ECO_HANDOFF_VIEW)/$(PARTITION)
+	$(MAKE) BUILD=$(ECO_HANDOFF_VIEW) HANDOFF=$(BUILD)/handoff_1.1 $(addprefix -o ,$(ECO_HANDOFF_KEEP)) handoff

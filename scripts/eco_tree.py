@@ -32,7 +32,7 @@ def main():
     shutil.copy(args.design, out / "design.json")
 
     for patch in patches:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-s", "-d", str(out),
+        result = subprocess.run(["patch", "-p1", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-s", "-d", str(out),
                                  "-i", str(patch.resolve())], capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f"eco_tree: {patch} does not apply\n{result.stdout}{result.stderr}")
