@@ -113,7 +113,10 @@ foreach entry $eco_registers {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
         error "new register $name is a $master, which has no scan twin here"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    # brackets are escaped in the database's names, as in the released
+    # registers', or the layout's readers take them for bus bits and leave
+    # the register's nets without parasitics (run S11)
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
     [$inst findITerm SE] connect $scan_enable
     lappend new_insts $inst
 }
@@ -531,7 +534,8 @@ save_step 4_scan
 # registers, which the new counts feed. The released leaves spread over
 # 100 ps, and the new paths can't spare it (runs E06 and E07). Each leaf
 # takes a few new sinks at most, and every one already taken counts as 10 um
-# more, so that the loads spread.
+# more, so that the loads spread. Only leaves whose driver is a buffer of
+# drive 8 or more take new sinks.
 estimate_parasitics -placement
 set leaves {}
 set latencies {}
@@ -539,6 +543,9 @@ foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    # a weak leaf driver serves a few sinks of its own, and new sinks broke
+    # the clock slew limit there (run S11)
+    if {![regexp {^BUFx(\d+)} [[[$driver getInst] getMaster] getName] -> drive] || $drive < 8} continue
     set latency [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     lappend leaves [list $net {*}[center [$driver getInst]] $latency]
     lappend latencies $latency

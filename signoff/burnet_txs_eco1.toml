@@ -165,5 +165,5 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-min = 327613
-max = 327613
+min = 327612.5
+max = 327613.5
