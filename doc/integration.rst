@@ -13,6 +13,33 @@ for bit equal to those of S07 and S08 (commit 9459363), and so to the
 partition of S04 and the top of R11, whose figures below therefore hold for
 them. Figures below name the run they come from.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top only, by ECO 1 on release 1.0's routed top:
+each port gains ``PORTk_LATE`` (0x114 + 0x20k), a count of the departures
+that left after their time (*Burnet-TXS interface*, section Late
+departures). Software can tell the releases apart by reading
+``PORT0_LATE``, which answers with wait states from the core domain in
+release 1.1 and reads 0 at once as an unmapped address in release 1.0; the
+``ID`` register is unchanged.
+
+Nothing else changes for the chip. The top's pins, their order and shapes,
+the outline, the notch, the supply grid and bumps and the partition are
+those of release 1.0, which sign-off's ``frozen`` check compares: no
+released cell moved, 1,764 released gates that fed only the replaced logic
+are gone, and 7,572 cells are new. The routing is new throughout, since the
+ECO routes every signal net again. The new views are the top's: its
+netlist, GDS, database, parasitics, abstract and timing views of release
+1.1, built by ``make handoff-1.1``; the partition's views are release 1.0's.
+
+.. image:: images/burnet_txs.png
+   :width: 400
+   :alt: routed burnet_txs top level of release 1.0
+
+The routed top of release 1.0 (S10), which ECO 1 starts from; the README
+shows release 1.1's.
+
 Hand-off views
 --------------
 
@@ -365,6 +392,14 @@ gives every register and field.
      - ``PORTk_STATUS``
      - core
      - ``ARMING``, ``OVERRUN`` and ``ARMED``
+   * - 0x110 + 0x20k
+     - ``PORTk_COUNT``
+     - core
+     - departures transferred at ``dep<k>``
+   * - 0x114 + 0x20k
+     - ``PORTk_LATE``
+     - core
+     - departures transferred after their time, from release 1.1 on
 
 A core-side register answers after wait states, and with ERROR while the
 core domain is in reset. In normal operation software therefore waits for

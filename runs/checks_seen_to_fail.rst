@@ -113,3 +113,29 @@ fails on every exit but 0. At the top, 12 of the 13 points are registers of
 the AHB slave and the bridge that the checker then paired by behaviour
 rather than by name. The lines that the checker printed are quoted in
 Tools, section Equivalence.
+
+ECO 1's own checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make equiv-eco1``, the ECO's routed netlist against the patched RTL
+     - E13's routed netlist, whose slave kept the released next state of
+       ``ready_reg`` (``runs/e01_eco1_layout.rst``)
+     - the point ``u_ahb_slave.ready_reg`` differs, exit 2; the target
+       failed
+   * - The ECO's proof of changed points (``scripts/eco_cone.py``)
+     - the same two netlists, with the proof as E13 ran it
+     - the proof missed ``ready_reg`` and ``response_reg``; a SAT run of the
+       single point showed it unequal, and the corrected proof finds both
+   * - ``make eco-frozen-check``
+     - the list of removed cells with one name left out
+     - "does not list the 1763 cells that the ECO step removed", exit 1
+   * - ``scripts/eco_tree.py``
+     - the RTL patch with one context line changed
+     - "10_rtl.patch does not apply", 1 of 9 hunks failed, exit 1; with the
+       patch tool's default fuzz it had applied
