@@ -216,3 +216,64 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 194,186 with the partitions
+   * - E01 to E12
+     - burnet_txs_eco1
+     - ECO 1 trials on release 1.0's routed top (``e01_eco1_layout.rst``):
+       incremental routing that did not converge, congestion in the
+       channels and at a channel's mouth, ripple adders; each cause mended
+     - down to -250 (E12)
+     -
+     -
+     - GRT-1286, GRT-0116 (E04, E11)
+     - up to 256 (E01)
+     -
+   * - E13
+     - burnet_txs_eco1
+     - routed clean and timed, but the proof of changed points had missed
+       two registers, found by the equivalence proof and the gate-level runs
+     - 0.0 (latches)
+     - 0
+     - +20.3 (flow)
+     - 0
+     - 0
+     -
+   * - E14
+     - burnet_txs_eco1
+     - the changed points proved one by one, chains balanced; every own
+       check passes
+     - 0.0 (latches)
+     - 0
+     - +20.2 (flow)
+     - 0
+     - 0
+     - 194,905 with the partitions
+   * - S11
+     - burnet_txs_eco1
+     - sign-off of E14: SIGNOFF FAIL on parasitics at the new registers'
+       nets (and so power and ir), one hold path, one weak clock leaf, the
+       die-area goal's digits and the record (``s11_eco1_signoff.rst``)
+     - 0.0
+     - 0
+     - -3.2
+     -
+     - 0 judged
+     -
+   * - E15
+     - burnet_txs_eco1
+     - release 1.1's layout: escaped names, strong clock leaves
+     - 0.0 (latches)
+     - 0
+     - +20.2 (flow)
+     - 0
+     - 0
+     - 194,883 with the partitions
+   * - S12
+     - burnet_txs_eco1
+     - sign-off of E15: clocks and electrical fail on slew at the new
+       flops; not ended at writing (``s12_eco1_signoff.rst``)
+     - 0.0 (latches that borrow)
+     - 0
+     - +18.5
+     - 0
+     - not reported at writing
+     - 194,883 with the partitions

@@ -142,17 +142,17 @@ E14 and E15, the layouts of release 1.1
 
    * - Figure
      - Release 1.0 (S10)
-     - E14
+     - E15
    * - Cells added, and their area
      -
-     - 7,572 cells, 889.1 um² (481 registers and 3,368 gates of the cones,
-       the rest repair buffers)
+     - 7,414 cells, 867.1 um² (481 registers and 3,368 gates of the cones,
+       the rest repair buffers); E14 7,572
    * - Released cells removed, moved
      -
      - 1,764 removed, 0 moved
    * - Nets new or with changed pins
      -
-     - 7,694; every signal net routed again
+     - 7,608; every signal net routed again
    * - Router violations
      - 0
      - 0
@@ -161,7 +161,8 @@ E14 and E15, the layouts of release 1.1
      - 1,709 to 1,718 cells (54 to 61 new flops each), no new latch
    * - New flops on the core_clk tree
      -
-     - 481 on 164 leaves, at most 8 new sinks on one
+     - 481 on 156 leaves driven by buffers of drive 8 or more, at most 8
+       new sinks on one
    * - Flow's setup at SS
      - 0.00 ps at latches that borrow
      - 0.00 ps at latches that borrow, no negative slack
@@ -174,8 +175,8 @@ E14 and E15, the layouts of release 1.1
    cone: 481 registers and 3368 gates added, 205 register inputs and 32 outputs moved to new logic
    sweep: 1764 released cells and 0 new ones left dead and removed, 1764 nets
    placement: 3849 new cells legalised, the farthest 50.0 um from its start
-   clock: 481 new flops on 164 leaves of core_clk, at most 8 on one
-   routing: 7694 nets new or with changed pins
+   clock: 481 new flops on 156 leaves of core_clk, at most 8 on one
+   routing: 7608 nets new or with changed pins
    released cells moved: 0
 
 The ECO does not keep the released wires: the router, given them to go on
