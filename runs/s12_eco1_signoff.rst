@@ -3,8 +3,8 @@ S12: sign-off of release 1.1's layout (E15)
 
 ``signoff run signoff/burnet_txs_eco1.toml`` on E15 (commit f345522), beside
 the partition's S09 report, on 10 jobs. The checks below had reported when
-this record was written; routing, DRC, ir, goals and record had not, and no
-verdict line had been printed. The project's own checks on E15 and the
+this record was written; DRC, goals and record had not, and no verdict
+line had been printed. The project's own checks on E15 and the
 equivalence proof ran beside it.
 
 .. code-block:: text
@@ -22,6 +22,14 @@ equivalence proof ran beside it.
    PASS  mutants      2 of 2 items passed
    FAIL  clocks       14 of 16 items passed
          fail slew/func/TT: 100.8 ps (at most 60), g_port[5].u_output_stage.transfer_time[3]$_DFF_P_/CLK; 70 of 13667 pins over
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 8.3803 % (at most 2.25), 58.7 mV at u_port3 (626.811, 101.077)
+         fail drop/VSS: 7.2973 % (at most 2.25), 51.1 mV at u_port1 (270.939, 103.393)
+   PASS  routing      6 of 6 items passed
+
+The ir figures are release 1.0's (8.38% and 7.30% in S10) at the
+partitions, from the same partition model, so the tool row carries over
+under the ECO's name with these figures measured again.
 
 With the new registers' nets extracted (S11 had none), two electrical
 misses show that S11 could not:
