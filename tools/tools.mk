@@ -17,6 +17,8 @@ SYNTH_EFFORT ?= high
 # and the tool's own commands stand in the hooks that the stages source
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+# and the ECO step's own, which only it sources
+ECO_HOOKS = tools/eco_hooks.tcl
 
 # simulation and equivalence, for the testbench and the proofs
 SIM_RUN = $(SIM_TOOL) sim
