@@ -8,15 +8,20 @@ ECO_PATCHES = eco/late_count
 ECO_BUILD = $(BUILD)/$(ECO)
 ECO_TREE = $(ECO_BUILD)/tree
 # setup margin of the ECO's repair in ps, over release 1.0's 40.3 between
-# flip-flops, and the most new sinks that one leaf of the clock tree takes
-ECO_SETUP_MARGIN ?= 45
-ECO_LEAF_SINKS ?= 8
+# flip-flops (at 45, sign-off read +40.26 there: run E22); the most new
+# flops on one new clock and scan-enable buffer, within ECO_CLUSTER um of
+# each other; the latency window of the leaves that those buffers copy, in ps
+ECO_SETUP_MARGIN ?= 55
+ECO_LEAF_SINKS ?= 16
+ECO_CLUSTER ?= 12
 ECO_LEAF_WINDOW ?= 15
 # the strip around each channel's mouth kept free of new cells, in um
 ECO_MOUTH ?= 15
 ECO_ROUTE_ROUNDS ?= 3
-# incremental, or all: every signal wire laid again along its global route
-ECO_REROUTE ?= all
+# how the ECO routes: incremental keeps the released wires; all routes every
+# signal net again, globally and in detail; guides routes every signal net
+# again in detail, the released ones along their global routes of release 1.0
+ECO_REROUTE ?= guides
 
 .PHONY: eco-tree eco-synth eco-cone eco
 
@@ -65,10 +70,10 @@ $(ECO_BUILD)/cone.tcl: $(BUILD)/$(TOP)/synth.v $(ECO_BUILD)/synth.v scripts/eco_
 
 # the ECO step on the released top's routed database
 ECO_INPUTS = $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/scan_chains.tsv $(ECO_BUILD)/cone.tcl flow/eco.tcl \
-	flow/common.tcl flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) constraints/$(TOP).sdc $(PARTITION_VIEWS)
+	flow/common.tcl flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) constraints/$(TOP).sdc $(PARTITION_VIEWS)
 
 $(ECO_BUILD)/eco.key: $(ECO_INPUTS) FORCE
-	$(call refresh_key,$(ECO_INPUTS),$(ROUTING_SETTINGS_$(TOP)) $(ECO_SETUP_MARGIN) $(ECO_LEAF_SINKS) $(ECO_LEAF_WINDOW) $(ECO_MOUTH) $(ECO_ROUTE_ROUNDS) $(ECO_REROUTE) $(GRT_ADJUSTMENT) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+	$(call refresh_key,$(ECO_INPUTS),$(ROUTING_SETTINGS_$(TOP)) $(ECO_SETUP_MARGIN) $(ECO_LEAF_SINKS) $(ECO_CLUSTER) $(ECO_LEAF_WINDOW) $(ECO_MOUTH) $(ECO_ROUTE_ROUNDS) $(ECO_REROUTE) $(GRT_ADJUSTMENT) $(ROUTE_ITERATIONS) $(FILL_CELLS))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.key
 	mkdir -p $(ECO_BUILD)/reports
@@ -77,7 +82,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.key
 	  BLOCK_LEFS="$(filter %.lef,$(PARTITION_VIEWS))" BLOCK_LIBS="$(filter %.lib,$(PARTITION_VIEWS))" \
 	  BLOCK_CLOCK="$(filter %_clock.txt,$(PARTITION_VIEWS))" \
 	  IN_FILE=$(BUILD)/$(TOP)/final.odb SCAN_CHAIN_FILE=$(BUILD)/$(TOP)/scan_chains.tsv \
-	  ECO_DIR=$(ECO_BUILD) ECO_CONE=$(ECO_BUILD)/cone.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW) ECO_MOUTH=$(ECO_MOUTH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REROUTE=$(ECO_REROUTE) \
+	  ECO_HOOKS=$(ECO_HOOKS) ECO_DIR=$(ECO_BUILD) ECO_CONE=$(ECO_BUILD)/cone.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_CLUSTER=$(ECO_CLUSTER) ECO_LEAF_WINDOW=$(ECO_LEAF_WINDOW) ECO_MOUTH=$(ECO_MOUTH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_REROUTE=$(ECO_REROUTE) \
 	  REPORTS=$(ECO_BUILD)/reports $(LAYOUT_RUN) flow/eco.tcl > $(ECO_BUILD)/reports/eco.log 2>&1
 
 ROUTING_SETTINGS_$(TOP) = $(THREADS) $(SIGNAL_LAYERS_$(TOP)) $(CLOCK_LAYERS_$(TOP)) $(SETUP_MARGIN) $(HOLD_MARGIN_$(TOP)) \

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/scan.tcl
+source $::env(ECO_HOOKS)
 
 load_corners
 constrain_built_tree
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
 report_line "released: [dict size $released_status] instances, [dict size $released_pins] signal nets"
 
 remove_fillers
-if {$::env(ECO_REROUTE) eq "incremental"} {
+if {$::env(ECO_REROUTE) in {incremental guides}} {
     global_route -start_incremental
 }
 
@@ -528,14 +529,101 @@ foreach chain [lsort -integer [dict keys $before]] {
 }
 save_step 4_scan
 
-# clock
-# A new flop hangs on the nearest leaf of the core_clk tree whose latency
-# lies within ECO_LEAF_WINDOW of the latency at the released return
-# registers, which the new counts feed. The released leaves spread over
-# 100 ps, and the new paths can't spare it (runs E06 and E07). Each leaf
-# takes a few new sinks at most, and every one already taken counts as 10 um
-# more, so that the loads spread. Only leaves whose driver is a buffer of
-# drive 8 or more take new sinks.
+# clock and scan enable
+# The new flops are taken in groups of at most ECO_LEAF_SINKS that lie
+# within ECO_CLUSTER um of the group's first flop, and each group gets a
+# clock buffer and a scan-enable buffer of its own. New sinks on the
+# released leaves broke the clock slew limit there (run S12: 70 pins at up
+# to 100.8 ps at TT, with leaves up to 140 um from their new flops), and the
+# new scan enables on the scan_en port's net broke the slew limit there
+# (S12: 19 pins at up to 362 ps at SS), since repair then rebuilt that tree.
+proc groups_of {insts size radius} {
+    set left [lmap inst $insts { list $inst {*}[center $inst] }]
+    set groups {}
+    while {[llength $left]} {
+        set left [lsort -integer -index 1 [lsort -integer -index 2 $left]]
+        lassign [lindex $left 0] seed sx sy
+        set scored [lsort -integer -index 1 [lmap entry $left {
+            lassign $entry inst x y
+            list $inst [expr {abs($x - $sx) + abs($y - $sy)}]
+        }]]
+        set group {}
+        foreach entry $scored {
+            lassign $entry inst distance
+            if {[llength $group] >= $size || $distance > $radius} break
+            lappend group $inst
+        }
+        lappend groups $group
+        set left [lmap entry $left { if {[lindex $entry 0] in $group} continue; set entry }]
+    }
+    return $groups
+}
+proc group_center {group} {
+    set xs [lmap inst $group { lindex [center $inst] 0 }]
+    set ys [lmap inst $group { lindex [center $inst] 1 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+# a new buffer whose middle stands at x y, ahead of the legaliser
+proc new_buffer {master name input x y} {
+    global block
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+        error "buffer $name can't be made"
+    }
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {int([off_bands $y]) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+set flop_groups [groups_of $new_flops $::env(ECO_LEAF_SINKS) [ord::microns_to_dbu $::env(ECO_CLUSTER)]]
+
+# Each group's scan-enable buffer takes its input from the scan-enable net
+# of the nearest released flop, which takes no more than two such buffers.
+set enable_taps {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released_status [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} continue
+    lappend enable_taps [list $net {*}[center $inst]]
+}
+if {![llength $enable_taps]} {
+    error "no released flop has a buffered scan enable"
+}
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set taken_taps [dict create]
+set index 0
+foreach group $flop_groups {
+    lassign [group_center $group] cx cy
+    set best ""
+    foreach tap $enable_taps {
+        lassign $tap net x y
+        if {[dict exists $taken_taps [$net getName]] && [dict get $taken_taps [$net getName]] >= 2} continue
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    dict incr taken_taps [$best getName]
+    set net [new_buffer $enable_master eco1_scan_enable_$index $best $cx $cy]
+    foreach flop $group {
+        set pin [$flop findITerm SE]
+        $pin disconnect
+        $pin connect $net
+    }
+    incr index
+}
+report_line [format "scan enable: %d new flops in %d groups, each on a buffer of its own, fed from %d released scan-enable nets" \
+    [llength $new_flops] [llength $flop_groups] [dict size $taken_taps]]
+
+# Each group's clock buffer is a copy of a released leaf buffer of drive 8
+# or more, whose latency lies within ECO_LEAF_WINDOW of the latency at the
+# released return registers, which the new counts feed (the released
+# leaves spread over 100 ps, and the new paths can't spare it: runs E06 and
+# E07). The copy takes its input from the same net as the leaf it copies,
+# and the nearest such leaf is copied, no more than twice.
 estimate_parasitics -placement
 set leaves {}
 set latencies {}
@@ -543,62 +631,78 @@ foreach net [$block getNets] {
     if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    # a weak leaf driver serves a few sinks of its own, and new sinks broke
-    # the clock slew limit there (run S11)
     if {![regexp {^BUFx(\d+)} [[[$driver getInst] getMaster] getName] -> drive] || $drive < 8} continue
     set latency [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lappend leaves [list $net {*}[center [$driver getInst]] $latency]
+    lappend leaves [list [$driver getInst] {*}[center [$driver getInst]] $latency]
     lappend latencies $latency
 }
 if {![llength $leaves]} {
     error "no leaf of the core_clk tree"
 }
 set latencies [lsort -real $latencies]
-set return_latencies {}
+proc return_latency {} {
+    global block released_status
+    set values {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $released_status [$inst getName]] && [string match {g_port*return_data_reg*} [$inst getName]]} {
+            lappend values [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+    }
+    if {![llength $values]} {
+        error "no released return register"
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set leaf_target 0
+set sinks 0
 foreach inst [$block getInsts] {
     if {[dict exists $released_status [$inst getName]] && [string match {g_port*return_data_reg*} [$inst getName]]} {
-        set net [[$inst findITerm CLK] getNet]
-        set driver [$net getFirstOutput]
-        lappend return_latencies [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        set leaf_target [expr {$leaf_target + [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
+        incr sinks
     }
 }
-if {![llength $return_latencies]} {
+if {!$sinks} {
     error "no released return register"
 }
-set target [expr {[tcl::mathop::+ {*}$return_latencies] / [llength $return_latencies]}]
+set leaf_target [expr {$leaf_target / $sinks}]
 set window $::env(ECO_LEAF_WINDOW)
 set leaves [lmap leaf $leaves {
-    if {abs([lindex $leaf 3] - $target) > $window} continue
+    if {abs([lindex $leaf 3] - $leaf_target) > $window} continue
     set leaf
 }]
-report_line [format "clock: leaves of core_clk from %.1f to %.1f ps at SS, %d within %s ps of the return registers' %.1f" \
-    [lindex $latencies 0] [lindex $latencies end] [llength $leaves] $window $target]
-set added_sinks [dict create]
-foreach flop $new_flops {
-    lassign [center $flop] x y
+report_line [format "clock: leaves of core_clk from %.1f to %.1f ps at SS, %d within %s ps of the return registers' leaves at %.1f" \
+    [lindex $latencies 0] [lindex $latencies end] [llength $leaves] $window $leaf_target]
+set copied [dict create]
+set index 0
+foreach group $flop_groups {
+    lassign [group_center $group] cx cy
     set best ""
-    set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net lx ly latency
-        set taken [expr {[dict exists $added_sinks [$net getName]] ? [dict get $added_sinks [$net getName]] : 0}]
-        if {$taken >= $::env(ECO_LEAF_SINKS)} continue
-        set distance [expr {abs($lx - $x) + abs($ly - $y) + [ord::microns_to_dbu 10] * $taken}]
+        lassign $leaf driver x y latency
+        if {[dict exists $copied [$driver getName]] && [dict get $copied [$driver getName]] >= 2} continue
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    [$flop findITerm CLK] connect $best
-    dict incr added_sinks [$best getName]
-}
-set most 0
-dict for {name count} $added_sinks {
-    if {$count > $most} {
-        set most $count
+    if {$best eq ""} {
+        error "no leaf left to copy for the group of [[lindex $group 0] getName]"
     }
+    dict incr copied [$best getName]
+    set net [new_buffer [$best getMaster] eco1_clkbuf_leaf_${index}_core_clk [[$best findITerm A] getNet] $cx $cy]
+    $net setSigType CLOCK
+    foreach flop $group {
+        [$flop findITerm CLK] connect $net
+    }
+    incr index
 }
-report_line [format "clock: %d new flops on %d leaves of core_clk, at most %d on one" \
-    [llength $new_flops] [dict size $added_sinks] $most]
+legalise
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap flop $new_flops { get_property [get_pins [$flop getName]/CLK] arrival_max_rise }]]
+report_line [format "clock: %d new flops on %d buffers of their own, copies of %d leaves; their clock arrives from %.1f to %.1f ps at SS, the return registers' at %.1f" \
+    [llength $new_flops] [llength $flop_groups] [dict size $copied] [lindex $arrivals 0] [lindex $arrivals end] [return_latency]]
 save_step 5_clock
 
 # repair on the new and touched nets
@@ -621,10 +725,27 @@ proc hold_released {state {nets 1}} {
         }
     }
 }
+# The lockup latches borrow, so their setup slack reads 0 whatever repair
+# does, and a repair that aims at a margin above it stops there with the
+# other paths short of it (run E15: 116 ends under the margin after routing).
+# Setup repair passes them by; they stay timed in full everywhere else.
+proc repair_setup_past_latches {script} {
+    set latches [get_pins -quiet {scan_lockup_*/D}]
+    if {[llength $latches]} {
+        set_false_path -setup -to $latches
+    }
+    uplevel 1 $script
+    if {[llength $latches]} {
+        restore_setup_paths -to $latches
+    }
+}
+eco_repair_settings
 hold_released 1
 estimate_parasitics -placement
 repair_electrical
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_setup_past_latches {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_hold
 legalise
 estimate_parasitics -placement
@@ -666,6 +787,20 @@ if {$::env(ECO_REROUTE) eq "all"} {
     set_global_routing_layer_adjustment $low-$high $::env(GRT_ADJUSTMENT)
     global_route -congestion_report_file $reports/eco_congestion.rpt
 } else {
+    # With ECO_REROUTE at guides, every wire goes too, but the released
+    # nets keep their global routes, so that the detailed router lays them
+    # along release 1.0's paths: a full reroute (ECO_REROUTE at all) gave
+    # them new ones, and released paths that repair may not resize lost up
+    # to 22 ps (runs E16 and E17).
+    if {$::env(ECO_REROUTE) eq "guides"} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        report_line "routing: the wires of all $cleared other routed nets taken off, their global routes kept"
+    }
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 }
 lassign [split $::env(SIGNAL_LAYERS) -] low high
@@ -693,9 +828,20 @@ save_step 7_route
 # released nets, which the router laid anew, may take buffers now
 hold_released 1 0
 lock_released
-repair_on_routes $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $route_options
-unlock_released
+repair_setup_past_latches {
+    repair_on_routes $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $route_options
+}
+# The new logic reads some released registers through released chains of
+# buffers, which it may not resize, and stayed short of the margin there
+# (run E20: +15.0 ps at sign-off from pin_data through the +5 of
+# transfer_time, +32.6 ps from transfers to the return registers). Cells,
+# released ones too, may then change threshold voltage, in place and at
+# their size.
 hold_released 0 0
+repair_setup_past_latches {
+    eco_vt_swap_on_routes $::env(ECO_SETUP_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $route_options
+}
+unlock_released
 extract_routed $reports/eco_route.spef
 report_stage eco_repaired
 save_step 8_repair_routed
