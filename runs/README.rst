@@ -175,6 +175,16 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      -
      - 194,186 with the partitions
+   * - R12
+     - burnet_txs
+     - sign-off's ir check alone, again, with the command at 1.6d on
+       release 1.0's top: 8.38% and 7.30%, as in S10 (``r12_top_ir_retry.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
    * - S07
      - txs_port
      - full sign-off from a clean checkout (9459363), SIGNOFF PASS; release
@@ -270,10 +280,32 @@ OCV and the specification's uncertainty unless a record says otherwise.
    * - S12
      - burnet_txs_eco1
      - sign-off of E15: clocks and electrical fail on slew at the new
-       flops; not ended at writing (``s12_eco1_signoff.rst``)
+       flops; it was stopped with its session during DRC, without a
+       verdict (``s12_eco1_signoff.rst``)
      - 0.0 (latches that borrow)
      - 0
      - +18.5
      - 0
-     - not reported at writing
+     - not reported
      - 194,883 with the partitions
+   * - E16 to E22
+     - burnet_txs_eco1
+     - new flops on clock and scan-enable buffers of their own; the full
+       reroute, the incremental one and the released global routes kept;
+       repair past latches and unmendable ends (``e01_eco1_layout.rst``)
+     - between flip-flops down to +15.0 (E20, sign-off)
+     - 0
+     - +18.3 (E20, sign-off)
+     - 0
+     - up to 1,775 (E18)
+     -
+   * - E23
+     - burnet_txs_eco1
+     - release 1.1's layout: routed clean along the released global
+       routes; sign-off's slack, clocks, electrical and frozen pass
+     - 0.0 (latches that borrow); between flip-flops +55.1
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 194,916 with the partitions

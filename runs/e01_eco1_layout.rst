@@ -183,3 +183,141 @@ The ECO does not keep the released wires: the router, given them to go on
 from, did not converge in three tries (E01 to E03), and the full reroute,
 with the placement frozen, closes in a few minutes. The goals of
 ``signoff/burnet_txs_eco1.toml`` were set for that before E14's run.
+
+E16 to E23, the layouts after S12
+---------------------------------
+
+S12 failed E15 on two slews at the new flops (``runs/s12_eco1_signoff.rst``)
+and left setup between flip-flops at +30.3 ps, under release 1.0's +40.3.
+These runs start from the same released database and cone as E15, on 8
+threads; figures marked sign-off come from ``signoff run --only
+slack,clocks,electrical,frozen`` on the layout, the others from the ECO
+step's own timing at SS, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - E16
+     - the new flops in groups of up to 16 within 12 um, each group on a
+       copy of a clock leaf buffer of matching latency and on a scan-enable
+       buffer of its own, fed from a released scan-enable net; setup
+       repair passes the lockup latches by (their borrowing slack of 0
+       stopped the routed repair in E15 with 116 ends under its margin)
+     - routed clean; clock slew at the new flops 30.3 ps and scan-enable
+       slew 261 ps at SS (the flow's view); between flip-flops +30.4 ps at
+       a released path from ``u_port3``'s ``cfg_rdata`` whose wires the
+       full reroute had lengthened, from inputs +13.4 ps
+   * - E17
+     - repair may spend more area for slack
+     - between flip-flops +18.3 ps, again on a released path of the full
+       reroute, from inputs +6.3 ps; not adopted. The released cells may
+       not be resized, so every new route of a released net is a gamble
+   * - E18
+     - the released wires kept, the touched nets routed incrementally
+     - the router left 1,495 violations after its second round and 1,775
+       after its third, and extraction stopped on 634 faults (RCX-0577);
+       as in E01 to E03, not adopted
+   * - E19
+     - every wire taken off but the released nets' global routes kept, so
+       that the detailed router lays them along release 1.0's paths
+       (``ECO_REROUTE`` = guides)
+     - routed clean in minutes (E03 had not converged this way with new
+       cells in the channels); the released paths are back at release
+       1.0's figures. Sign-off (on E20, the same layout built again by
+       make): slack, clocks and electrical pass, hold +18.3 ps at FF,
+       between flip-flops +15.0 ps (``pin_data`` through the +5 of
+       ``transfer_time``), from inputs +14.2 ps
+   * - trials
+     - the paths from input ports set aside during repair, as the
+       latches are
+     - repair fell apart (-217 ps at the new comparison flags); not
+       adopted. A repair round kept for any gain: the same layout as E19
+   * - E21
+     - a further routed repair by threshold-voltage swaps alone, released
+       cells free to swap in place
+     - no swap made: the repair works on its worst end first, an input
+       path that swaps can't mend; the same layout as E20
+   * - E22
+     - setup repair goes on past an end it can't mend to those it can
+     - sign-off: between flip-flops +40.26 ps (``local_time`` to a new
+       comparison flag), 0.08 ps under release 1.0's +40.34; from inputs
+       +11.9 ps; hold +18.8 ps at FF
+   * - E23
+     - the repair's setup margin from 45 to 55 ps
+     - the layout of release 1.1, below
+
+E23, the layout of release 1.1
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (S10)
+     - E15 (S12)
+     - E23
+   * - Cells added, and their area
+     -
+     - 7,414, 867.1 um²
+     - 7,515, 899.9 um² (481 registers, 3,368 gates of the cones, 40
+       clock and 40 scan-enable buffers, the rest repair buffers)
+   * - Released cells removed, moved, resized
+     -
+     - 1,764, 0, 0
+     - 1,764, 0, 0
+   * - Nets new or with changed pins; nets whose wires differ (sign-off)
+     -
+     - 7,608; every signal net routed anew
+     - 7,456; 37,462 of 58,859, the released ones along their release 1.0
+       global routes
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Scan chains, the top's segments
+     - 1,653 to 1,657 cells
+     - 1,709 to 1,718 cells
+     - 1,709 to 1,718 cells, no new latch
+   * - New flops on the core_clk tree
+     -
+     - 481 on 156 released leaves, up to 8 on one
+     - 481 on 40 new leaf buffers, copies of 29 released leaves; clock
+       arrival 559 to 592 ps at SS at placement, the return registers'
+       576 ps
+   * - Clock slew at the pins (sign-off, TT, limit 60 ps)
+     -
+     - 100.8 ps (70 pins over)
+     - 39.6 ps
+   * - Setup between flip-flops at SS (sign-off)
+     - +40.3 ps
+     - +30.3 ps
+     - +55.1 ps, ``pin_data`` to ``transfer_time``
+   * - Setup from inputs at SS (sign-off)
+     - +11.6 ps
+     - +17.6 ps
+     - +13.9 ps, ``dep1_ready`` to ``pin_data``
+   * - Hold at FF (sign-off)
+     - +18.1 ps
+     - +18.5 ps
+     - +19.3 ps
+   * - Port skew (sign-off, limit 43.5 ps)
+     - 28.9 ps
+     - 27.8 ps (S11)
+     - 27.5 ps
+
+.. code-block:: text
+
+   scan enable: 481 new flops in 40 groups, each on a buffer of its own, fed from 33 released scan-enable nets
+   clock: leaves of core_clk from 474.3 to 580.6 ps at SS, 218 within 15 ps of the return registers' leaves at 573.4
+   clock: 481 new flops on 40 buffers of their own, copies of 29 leaves; their clock arrives from 559.4 to 592.3 ps at SS, the return registers' at 575.6
+   routing: 7456 nets new or with changed pins
+   routing: the wires of all 49629 other routed nets taken off, their global routes kept
+   released cells moved: 0
+   added: 7515 cells, 899.9 um2; router violations: 0
+
+Sign-off on E23 (``--only slack,clocks,electrical,frozen``): frozen, slack,
+clocks and electrical pass, the last two but for the pending rows of the
+two slews, which then went. E23's full sign-off is S13.

@@ -76,3 +76,8 @@ had not ended when this record was written.
 
 Mutants at the top: 27 of 30 and 18 of 20; the survivors are release 1.0's
 3, 7, 12, 105 and 109.
+
+The run was stopped with its session while DRC ran, so S12 gave no verdict
+and its DRC, goals and record did not report. Runs E16 to E23
+(``runs/e01_eco1_layout.rst``) mended the two slews and the margin between
+flip-flops; S13 signs off E23.
