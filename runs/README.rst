@@ -309,3 +309,15 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0
      - 194,916 with the partitions
+   * - S13
+     - burnet_txs_eco1
+     - release 1.1: make signoff from a clean checkout (de46cd2), E23
+       rebuilt byte for byte; SIGNOFF OPEN (ir, tool row), 28 checks pass;
+       txs_port SIGNOFF PASS; every own check passes
+       (``s13_eco1_signoff.rst``)
+     - 0.0 (latches that borrow); between flip-flops +55.1
+     - 0
+     - +19.3
+     - 0
+     - 0 judged
+     - 194,916 with the partitions

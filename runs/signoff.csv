@@ -15,6 +15,22 @@ burnet_txs,setup_slack_ns,0
 burnet_txs,synth_cells,30140
 burnet_txs,timed_endpoints,55608
 burnet_txs,wire_length_um,561034
+burnet_txs_eco1,bench_lane_interval_cycles,2
+burnet_txs_eco1,bench_loop_cycles,8
+burnet_txs_eco1,bench_port_mdeps,596
+burnet_txs_eco1,cell_area_um2,9132.29
+burnet_txs_eco1,core_area_um2,311132
+burnet_txs_eco1,die_area_um2,327613
+burnet_txs_eco1,excepted_endpoints,2058
+burnet_txs_eco1,exceptions,11
+burnet_txs_eco1,hold_slack_ns,0.019315
+burnet_txs_eco1,max_delays_ns,10.8695
+burnet_txs_eco1,period_ns,0.8695
+burnet_txs_eco1,power_mw,1292.05
+burnet_txs_eco1,setup_slack_ns,0
+burnet_txs_eco1,synth_cells,33161
+burnet_txs_eco1,timed_endpoints,57533
+burnet_txs_eco1,wire_length_um,745624
 txs_port,bench_lane_interval_cycles,2
 txs_port,bench_loop_cycles,8
 txs_port,bench_port_mdeps,596
