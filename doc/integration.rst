@@ -28,8 +28,9 @@ Nothing else changes for the chip. The top's pins, their order and shapes,
 the outline, the notch, the supply grid and bumps and the partition are
 those of release 1.0, which sign-off's ``frozen`` check compares: no
 released cell moved, 1,764 released gates that fed only the replaced logic
-are gone, and 7,572 cells are new. The routing is new throughout, since the
-ECO routes every signal net again. The new views are the top's: its
+are gone, and 7,515 cells are new (E23). The detailed routing is new
+throughout, since the ECO lays every signal net again, the released ones
+along release 1.0's global routes. The new views are the top's: its
 netlist, GDS, database, parasitics, abstract and timing views of release
 1.1, built by ``make handoff-1.1``; the partition's views are release 1.0's.
 
