@@ -321,3 +321,13 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 194,916 with the partitions
+   * - S14
+     - burnet_txs_eco1
+     - release 1.1's top at the release bars: SIGNOFF FAIL on ir (the tool
+       row) alone, 30 checks pass (``s14_eco1_release.rst``)
+     - 0.0 (latches that borrow)
+     - 0
+     - +19.3
+     - 0
+     - 0 judged
+     - 194,916 with the partitions
