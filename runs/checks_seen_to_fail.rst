@@ -17,6 +17,14 @@ Each of the project's own checks was run once on a bad input to see it fail.
    * - SLVT share (scripts/slvt_share.py)
      - the partition's netlist with every cell renamed to its SLVT twin
      - SLVT 100% against 25%, exit 1
+   * - SLVT share of each level's own logic and clock cells
+       (scripts/slvt_share.py, counting since the grade's work)
+     - release 1.0's routed partition with 30% of its logic and clock cells
+       renamed to their SLVT twins: 12,786 of 42,620, with 288,675 fill
+       and 4,247 tap cells beside them; the earlier count, over every
+       component, read 3.8% and passed
+     - "SLVT 30.0% of 42620 logic and clock cells (limit 25%); left out:
+       fill 288675, macros and partitions 36, tap 4247", exit 1
    * - Flow results (scripts/flow_results.py)
      - the top placed at -50.3 ps with no pending row
      - exit 1, naming the missing row
