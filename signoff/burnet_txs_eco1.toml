@@ -148,16 +148,17 @@ reason = "the slave takes single transfers and answers every access alike: HTRAN
 
 # the ECO's own targets, set from the patched top's cones before the layout
 # run (481 registers and 3,366 gates, 3,847 cells): repair may add up to 1.2
-# times as many buffers again, every signal net is routed again (the ECO
-# step's full reroute, about 57,000 nets), no released cell moves, and the
-# die stays release 1.0's
+# times as many buffers again, no released cell moves, and the die stays
+# release 1.0's. The nets rerouted are held to 5% over E23's 37,462 (the
+# ECO's routing along release 1.0's global routes), so that a regression
+# towards the full reroute of all 58,859 nets fails
 [[goal]]
 figure = "cells_added"
 max = 8500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 58000
+max = 39335
 
 [[goal]]
 figure = "cells_moved"
