@@ -12,6 +12,18 @@ export THREADS
 rtl_files = $(shell python3 flow/rtl_files.py $(DESIGN_JSON) $(1))
 FILES_$(PARTITION) := $(call rtl_files,$(PARTITION))
 FILES_$(TOP) := $(call rtl_files)
+
+# the grade: empty for releases 1.0 and 1.1 at 869.5 ps, 1g25 for the
+# 1.25 GHz grade, whose settings and constraints differ (flow/grade_1g25.mk)
+GRADE ?=
+# each level's constraints, and the files that they source
+sdc_of = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
+SDC_SOURCES =
+# the grade's layout settings that the stage keys take besides their own
+GRADE_LAYOUT_SETTINGS =
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 BLACKBOXES_$(PARTITION) =
 BLACKBOXES_$(TOP) = $(PARTITION)
 
@@ -43,18 +55,20 @@ endef
 
 # synthesis
 SYNTH_PARAMETERS ?=
-SYNTH_SETTINGS = $(VT_FLAVOURS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(MACRO_LIBS) $(SYNTH_PARAMETERS)
+# cells kept out of synthesis: those kept out of the layout, unless a grade sets its own
+SYNTH_DONT_USE_CELLS ?= $(DONT_USE_CELLS)
+SYNTH_SETTINGS = $(VT_FLAVOURS) $(SYNTH_DONT_USE_CELLS) $(SYNTH_EFFORT) $(MACRO_LIBS) $(SYNTH_PARAMETERS)
 SYNTH_RECORD = $(BUILD)/$*/synth/run.json
 
 $(BUILD)/%/synth.key: FORCE
-	$(call refresh_key,$(FILES_$*) constraints/$*.sdc $(SYNTH_SCRIPT) $(DESIGN_JSON),$(SYNTH_SETTINGS) $(BLACKBOXES_$*))
+	$(call refresh_key,$(FILES_$*) $(call sdc_of,$*) $(SDC_SOURCES) $(SYNTH_SCRIPT) $(DESIGN_JSON),$(SYNTH_SETTINGS) $(BLACKBOXES_$*))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@mkdir -p $(@D)/synth
 	SIGNOFF_MODE=func SYNTH_TOP=$* SYNTH_OUT=$@ SYNTH_REPORTS=$(@D)/synth SYNTH_STAGES=$(@D)/synth/stages \
 	SYNTH_FILES="$(FILES_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=constraints/$*.sdc \
-	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_SDC=$(call sdc_of,$*) \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	$(SYNTH_RUN) > $(@D)/synth/synth.log 2>&1
 
@@ -65,7 +79,7 @@ export MACRO_LEFS := $(MACRO_LEFS)
 export LIBS_SS := $(LIBS_SS)
 export LIBS_FF := $(LIBS_FF)
 export MACRO_LIBS := $(MACRO_LIBS)
-export DONT_USE_CELLS PARTITION_UTILIZATION PARTITION_STRIP PARTITION_PIN_ORDER TOP_DIE TOP_NOTCH PLACE_DENSITY SCAN_CHAINS
+export DONT_USE_CELLS PARTITION_UTILIZATION PARTITION_CORE_WIDTH PARTITION_STRIP PARTITION_PIN_ORDER TOP_DIE TOP_NOTCH PLACE_DENSITY SCAN_CHAINS
 export CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_CELLS GRT_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 export LAYOUT_DONT_USE LAYOUT_EFFORT LAYOUT_HOOKS
 
@@ -73,29 +87,29 @@ PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTIT
 	$(BUILD)/$(PARTITION)/views/$(PARTITION)_clock.txt
 VIEWS_$(TOP) = $(PARTITION_VIEWS)
 
-layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=constraints/$*.sdc HOLD_MARGIN=$(HOLD_MARGIN_$*) \
+layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=$(call sdc_of,$*) HOLD_MARGIN=$(HOLD_MARGIN_$*) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
 	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" BLOCK_CLOCK="$(filter %_clock.txt,$(VIEWS_$*))" \
 	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
 
-FLOORPLAN_SETTINGS_$(PARTITION) = $(PARTITION_UTILIZATION) $(PARTITION_STRIP) $(PARTITION_PIN_ORDER)
+FLOORPLAN_SETTINGS_$(PARTITION) = $(PARTITION_UTILIZATION) $(PARTITION_STRIP) $(PARTITION_PIN_ORDER)$(if $(PARTITION_CORE_WIDTH), $(PARTITION_CORE_WIDTH))
 FLOORPLAN_SETTINGS_$(TOP) = $(TOP_DIE) $(TOP_NOTCH)
 
 $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v $$(VIEWS_$$*) FORCE
-	$(call refresh_key,$(BUILD)/$*/synth.v flow/common.tcl flow/$*_floorplan.tcl constraints/$*.sdc $(VIEWS_$*),$(FLOORPLAN_SETTINGS_$*))
+	$(call refresh_key,$(BUILD)/$*/synth.v flow/common.tcl flow/vt_budget.tcl flow/$*_floorplan.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(FLOORPLAN_SETTINGS_$*))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.key | $(BUILD)/%/synth.v
 	$(call layout,flow/$*_floorplan.tcl,floorplan)
 
 $(BUILD)/%/power.key: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/2_floorplan.odb flow/common.tcl flow/$*_power.tcl,)
+	$(call refresh_key,$(BUILD)/$*/2_floorplan.odb flow/common.tcl flow/vt_budget.tcl flow/$*_power.tcl,)
 
 $(BUILD)/%/3_power.odb: $(BUILD)/%/power.key | $(BUILD)/%/2_floorplan.odb
 	$(call layout,flow/$*_power.tcl,power)
 
 # scan: the flops take their scan twins, and chains are stitched after a first placement
 $(BUILD)/%/scan.key: $(BUILD)/%/3_power.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/scan.tcl flow/$*_scan.tcl constraints/$*.sdc,$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS))
+	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/vt_budget.tcl flow/scan.tcl flow/$*_scan.tcl $(call sdc_of,$*) $(SDC_SOURCES),$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/3_1_scan.odb: export SCAN_CHAIN_FILE = $(@D)/scan_chains.tsv
 $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/scan.key | $(BUILD)/%/3_power.odb
@@ -105,7 +119,7 @@ $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/3_1_scan.odb
 	@test -f $@
 
 $(BUILD)/%/place.key: $(BUILD)/%/3_1_scan.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/place.tcl constraints/$*.sdc,$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*))
+	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/vt_budget.tcl flow/place.tcl $(call sdc_of,$*) $(SDC_SOURCES),$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/place.key | $(BUILD)/%/3_1_scan.odb
 	$(call layout,flow/place.tcl,place)
@@ -113,12 +127,19 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/place.key | $(BUILD)/%/3_1_scan.odb
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.odb
 	@test -f $@
 
-$(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/4_place.odb flow/timing.tcl constraints/%.sdc
+$(BUILD)/%/reports/place_timing.txt: $(BUILD)/%/4_place.odb flow/timing.tcl $$(call sdc_of,$$*) $(SDC_SOURCES)
 	$(call layout,flow/timing.tcl,timing)
 
+# setup paths by class at placement, and after global routing
+$(BUILD)/%/reports/place_classes.txt: $(BUILD)/%/4_place.odb flow/class_paths.tcl $$(call sdc_of,$$*) $(SDC_SOURCES)
+	$(call layout,flow/class_paths.tcl,place_classes)
+$(BUILD)/%/reports/grt_classes.txt: export CLASS_STAGE = global_routing
+$(BUILD)/%/reports/grt_classes.txt: $(BUILD)/%/6_grt.odb flow/class_paths.tcl $$(call sdc_of,$$*) $(SDC_SOURCES)
+	$(call layout,flow/class_paths.tcl,grt_classes)
+
 # clock tree, routing and the final layout, timed at the slow and fast corners
-STAGE_SCRIPTS = flow/common.tcl flow/corners.tcl $(LAYOUT_HOOKS) constraints/$*.sdc
-ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN_$*) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)
+STAGE_SCRIPTS = flow/common.tcl flow/vt_budget.tcl flow/corners.tcl $(LAYOUT_HOOKS) $(call sdc_of,$*) $(SDC_SOURCES)
+ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN_$*) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)$(GRADE_LAYOUT_SETTINGS)
 
 $(BUILD)/%/cts.key: $(BUILD)/%/4_place.odb FORCE
 	$(call refresh_key,$(BUILD)/$*/4_place.odb flow/cts.tcl $(STAGE_SCRIPTS),$(ROUTING_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_CLOCK_BUFFER))
@@ -177,9 +198,9 @@ doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$*/reports/doc_picture.log 2>&1
 
 # partition views for the top from its final layout, one session a corner
-$(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/final.odb flow/views.tcl constraints/$(PARTITION).sdc
+$(BUILD)/$(PARTITION)/views/$(PARTITION).lef: $(BUILD)/$(PARTITION)/final.odb flow/views.tcl $(call sdc_of,$(PARTITION)) $(SDC_SOURCES)
 	@mkdir -p $(@D)
-	grep -v set_driving_cell constraints/$(PARTITION).sdc > $(@D)/$(PARTITION)_views.sdc
+	grep -v set_driving_cell $(call sdc_of,$(PARTITION)) > $(@D)/$(PARTITION)_views.sdc
 	@for corner in ss tt ff; do \
 	  echo "views of $(PARTITION) at $$corner"; \
 	  LEVEL=$(PARTITION) SIGNOFF_MODE=func VIEW_CORNER=$$corner VIEW_CLOCK=core_clk SDC_FILE=$(@D)/$(PARTITION)_views.sdc \
@@ -212,9 +233,9 @@ gate-sim-$(TOP): $(BUILD)/$(TOP)/synth.v $(BUILD)/$(TOP)/final.v
 flat-timing: $(foreach level,$(TOP) $(PARTITION),$(BUILD)/$(level)/final.spef) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) \
 	  $(foreach corner,ss ff,$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
 	LAYOUT_RUN="$(LAYOUT_RUN)" python3 scripts/flat_timing.py --level $(TOP) \
-	  --top $(BUILD)/$(TOP)/final.v --top-spef $(BUILD)/$(TOP)/final.spef --top-sdc constraints/$(TOP).sdc \
+	  --top $(BUILD)/$(TOP)/final.v --top-spef $(BUILD)/$(TOP)/final.spef --top-sdc $(call sdc_of,$(TOP)) \
 	  --partition $(PARTITION) --partition-netlist $(BUILD)/$(PARTITION)/final.v \
-	  --partition-spef $(BUILD)/$(PARTITION)/final.spef --partition-sdc constraints/$(PARTITION).sdc \
+	  --partition-spef $(BUILD)/$(PARTITION)/final.spef --partition-sdc $(call sdc_of,$(PARTITION)) \
 	  --views $(BUILD)/$(PARTITION)/views --flow-summary $(BUILD)/$(PARTITION)/reports/final_summary.txt \
 	  --copies 6 --out $(BUILD)/$(TOP)/flat
 

@@ -1,3 +1,5 @@
+source flow/vt_budget.tcl
+
 proc read_views {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {

@@ -348,6 +348,7 @@ puts "cts: $winner_nets winner-bit address nets kept free of hold delay"
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+hold_vt_budget cts
 detailed_placement
 check_placement -verbose
 

@@ -15,6 +15,7 @@ report_stage route_routed
 
 # repair on the extracted wires, routing each round again
 repair_on_routes $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $route_options
+hold_vt_budget route
 extract_routed $::env(REPORTS)/route.spef
 report_stage route
 

@@ -70,7 +70,7 @@ $(ECO_BUILD)/cone.tcl: $(BUILD)/$(TOP)/synth.v $(ECO_BUILD)/synth.v scripts/eco_
 
 # the ECO step on the released top's routed database
 ECO_INPUTS = $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/scan_chains.tsv $(ECO_BUILD)/cone.tcl flow/eco.tcl \
-	flow/common.tcl flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) constraints/$(TOP).sdc $(PARTITION_VIEWS)
+	flow/common.tcl flow/vt_budget.tcl flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) constraints/$(TOP).sdc $(PARTITION_VIEWS)
 
 $(ECO_BUILD)/eco.key: $(ECO_INPUTS) FORCE
 	$(call refresh_key,$(ECO_INPUTS),$(ROUTING_SETTINGS_$(TOP)) $(ECO_SETUP_MARGIN) $(ECO_LEAF_SINKS) $(ECO_CLUSTER) $(ECO_LEAF_WINDOW) $(ECO_MOUTH) $(ECO_ROUTE_ROUNDS) $(ECO_REROUTE) $(GRT_ADJUSTMENT) $(ROUTE_ITERATIONS) $(FILL_CELLS))

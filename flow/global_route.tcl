@@ -19,6 +19,7 @@ global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+hold_vt_budget grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose

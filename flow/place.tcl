@@ -13,6 +13,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+hold_vt_budget place
 detailed_placement
 check_placement -verbose
 

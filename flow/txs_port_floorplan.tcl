@@ -63,9 +63,17 @@ dict for {lane columns} $macros {
 set column_height [snap $column_height $row_height]
 
 # outline: as high as the macro columns and the north strip, and as wide as
-# the utilization then asks
+# the utilization then asks, or as PARTITION_CORE_WIDTH gives, where a grade
+# is laid out on a released outline
 set core_height [snap [expr {$column_height + $::env(PARTITION_STRIP)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] [expr {$lanes * $site_width}]]
+if {[info exists ::env(PARTITION_CORE_WIDTH)] && $::env(PARTITION_CORE_WIDTH) ne ""} {
+    set core_width $::env(PARTITION_CORE_WIDTH)
+    if {abs([snap $core_width [expr {$lanes * $site_width}]] - $core_width) > 1e-6} {
+        error "PARTITION_CORE_WIDTH $core_width is no whole number of lanes of sites"
+    }
+} else {
+    set core_width [snap [expr {$core_area / $core_height}] [expr {$lanes * $site_width}]]
+}
 set lane_width [expr {$core_width / $lanes}]
 set column_top [expr {$margin + $column_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
