@@ -42,6 +42,14 @@ step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,muta
 step eco-tree make BUILD="$BUILD" eco-tree
 step function-burnet_txs_eco1 signoff_step burnet_txs_eco1 lock,design,bench,coverage,mutants -D tree="$BUILD/eco1/tree"
 
+# the 1.25 GHz grade: the lock, design and bench checks of both levels'
+# configurations, on their design descriptions at the grade's period; the
+# grade's layouts run in make signoff-1g25, since CI would outgrow its time
+GRADE_BUILD=$BUILD/1g25
+step grade-designs make BUILD="$GRADE_BUILD" RELEASE_BUILD="$BUILD" GRADE=1g25 grade-designs
+step function-txs_port_1g25 signoff_step txs_port_1g25 lock,design,bench
+step function-burnet_txs_1g25 signoff_step burnet_txs_1g25 lock,design,bench
+
 # the flow: both levels through routing to GDS
 step flow-txs_port make BUILD="$BUILD" THREADS="$THREADS" partition "$BUILD/txs_port/final.v"
 step equiv-txs_port make BUILD="$BUILD" THREADS="$THREADS" equiv-txs_port
