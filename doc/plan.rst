@@ -635,6 +635,156 @@ every 14 um. Each rail's bumps stand on a 35 um lattice, the two lattices
 offset by half a pitch in both axes, and each bump's 16 um pad feeds its
 rail's straps under it.
 
+The 1.25 GHz grade
+------------------
+
+The grade is release 1.1's function at a core clock of 1.25 GHz (800 ps) at
+SS, 0.63 V, 100 C, with 5% OCV for setup and FF for hold, on release 1.0's
+outline, pins and pin order at both levels, so that chip integration
+changes only timing and power views. The partition is laid out from the RTL,
+and the top from the RTL with ECO 1's patches applied, as a new layout on
+release 1.0's floorplan. The fabric clock (2.5 ns, asynchronous), the shift
+clock (10 ns), the port budgets (AHB-Lite 1.1 ns, ``dep<k>`` and
+``dep<k>_ready`` 350 ps, ``tsu_time`` and ``tsu_start`` 435 ps), the layers
+and the static drop (0.75% in the partition, 2.25% at the top, 3% summed)
+stay as released. SLVT may take at most 25% of each level's own logic and
+clock cells: fill, tap and decap cells are left out, and at the top the
+partitions too, whose cells count at their own level. LVT is open.
+
+Figures that follow the period. Each is derived once, here, and the
+constraints of both levels and the flow's settings for the grade read it
+from the grade's one figures file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Release 1.0
+     - Grade
+   * - Core clock period
+     - the grade
+     - 869.5 ps
+     - 800 ps
+   * - Setup and hold uncertainty of the core clock
+     - kept
+     - 26 ps, 8 ps
+     - 26 ps, 8 ps
+   * - The top's share of each partition port, in and out
+     - 60% of the period
+     - 520 ps
+     - 480 ps
+   * - The partition's own share, pin to first register and last register
+       to pin
+     - the rest
+     - 349.5 ps
+     - 320 ps
+   * - Reset inputs into their synchronizers, and each crossing of the
+       configuration bridge
+     - one core period
+     - 869.5 ps
+     - 800 ps
+   * - The top's scan inputs in functional mode
+     - half a core period
+     - 435 ps
+     - 400 ps
+   * - Clock tree skew bound, each tree
+     - 3.5% of the period
+     - 30 ps
+     - 28 ps
+   * - Slew at the clock pins
+     - kept
+     - 60 ps
+     - 60 ps
+   * - SLVT that each level plans to spend, of its own logic and clock
+       cells
+     - under the bar of 25%
+     - 0%
+     - 20% at each level
+
+The clock latency that the partition's views give the top is measured, not
+set: the views carry the mean arrival at the partition's registers, and the
+top's tree delays the partitions' clock pins by it, as at release 1.0
+(see Clocking).
+
+Trial at placement. Both levels were synthesized at 800 ps with release
+1.0's settings and placed on release 1.0's floorplans, with ideal clocks,
+scan flops, clock gates, OCV and uncertainty in (run G01). The worst setup
+slack by class, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of paths
+     - Release 1.0 at 869.5 ps
+     - Grade, release 1.0's settings
+     - Grade, SLVT held at 20%
+   * - Partition: SRAM reads into the heap's three-way compare
+     - +12.1
+     - -14.9 (175 endpoints)
+     - +21.7
+   * - Partition: the compare-and-forward loop
+     - +18.6
+     - -8.1 (10)
+     - +36.4
+   * - Partition: the context read into the next-departure sum
+     - +15.9
+     - +0.1
+     - +32.3
+   * - Partition: the reinsert path
+     - +17.6
+     - -14.9 (8)
+     - +28.1
+   * - Partition: port paths, in and out
+     - +64.6, +56.0
+     - +26.1, +14.1
+     - +73.6, +67.6
+   * - Top: ``dep<k>_ready`` to ``pin_data``
+     - +93.9
+     - +38.5
+     - +39.3
+   * - Top: launch-queue compares
+     - +86.8
+     - -53.0 (57)
+     - +24.4
+   * - Top: ``transfer_time`` (ECO 1), from and to
+     - (none)
+     - +449.2, +69.6
+     - +561.2, +52.0
+
+Release 1.0's partition met 869.5 ps at placement by 12.1 ps and signed off
+at +6.3 ps, so a class needs about that much at placement. The misses are
+logic, not wire: the heap's SRAM read path is the macro's 240 ps clock to
+output and ten to fourteen cells of compare and select, the reinsert path a
+chain of seventeen and-or cells into a clock gate's enable, and the top's
+worst launch-queue compare runs inside one queue. No path among them has a
+long wire between macros, so macro placement stays as released.
+
+Means of the grade, by class, decided from these paths:
+
+- Synthesis at 800 ps with the SLVT libraries beside LVT and RVT. It maps
+  13.4% of the partition's cells and 1.1% of the top's to SLVT, and meets
+  the grade by its own estimate, where without SLVT it missed by 73 ps.
+- Repair may swap to SLVT, and after each stage's repair the level's SLVT
+  is held at its plan of 20%: the SLVT cells with the most setup slack,
+  read again after each swap, go back to their LVT twins while they keep
+  more than a floor that falls from 60 ps to the setup margin, and a last
+  repair without SLVT mends what that costs. A share over 25% stops the
+  stage. Unbounded, placement's repair took the partition to 30% SLVT for
+  +22.1 ps; held at 20%, it read +21.7 ps. Every class of both levels then
+  meets at placement with more than release 1.0's 12 ps. Hold at FF gets
+  harder with SLVT: the hold buffers are counted at each level's layout
+  and compared with release 1.0's.
+- Clock trees: each tree's skew bound at 28 ps, and the SRAMs on the
+  register tree as released. Useful skew is held back: the trial closes
+  the SRAM reads and the loop with SLVT alone, and skew at the SRAM read
+  paths is the next means if the tree's skew costs them at the routed
+  layout.
+- Macro and cell placement as released, inside the same outline and pins.
+
+The plan is judged at the clock tree and global route of each level, and
+the last violations go to the scripted repair on the routed database.
+
 Mutants that no port sees
 -------------------------
 
