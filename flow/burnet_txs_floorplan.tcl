@@ -188,11 +188,24 @@ proc grow_fences {block members rounds} {
 }
 
 # output stages by port
+# OUTPUT_STAGE_FREE names registers of the output stages that stay out of the
+# fences, with the logic that only they use: the late-departure count's, whose
+# paths have hundreds of ps to spare, so that the fences under the partitions
+# hold only what the departure ports need.
+set free [expr {[info exists ::env(OUTPUT_STAGE_FREE)] ? $::env(OUTPUT_STAGE_FREE) : ""}]
 set members [dict create]
+set left_free 0
 foreach inst [$block getInsts] {
     if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_output_stage\.} [$inst getName] -> port]} {
+        if {$free ne "" && [regexp -- $free [$inst getName]]} {
+            incr left_free
+            continue
+        }
         dict lappend members output_stage_$port $inst
     }
+}
+if {$free ne ""} {
+    puts "floorplan: $left_free cells of the output stages left out of the fences"
 }
 if {[dict size $members] != 6} {
     error "expected six output stages, found [lsort [dict keys $members]]"

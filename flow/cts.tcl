@@ -51,7 +51,8 @@ proc input_iterm {inst} {
 }
 
 # nets of a tree below its root, reached through buffers and an even count of
-# inverters, with their drivers, and the mean late arrival at its flops
+# inverters (the tree builder's clock inverters among them), with their
+# drivers, and the mean late arrival at its flops
 proc tree_nets {root} {
     set nets {}
     set arrivals {}
@@ -66,10 +67,10 @@ proc tree_nets {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+                        lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
                     }
                 }
             } elseif {[string match SDFH* $master] && !$inverted} {
@@ -330,6 +331,28 @@ if {[llength $block_clocks]} {
     }
 }
 report_stage cts_tree
+
+# trees kept as built
+# Setup repair may resize a tree's buffers to skew a near miss on purpose. On
+# the grade that moved the partition's port registers 47.6 ps from the mean
+# of the port registers (G02), against sign-off's 40, so where KEEP_CLOCK_TREE
+# is set, the trees' buffers and inverters are kept as built, and skew on
+# purpose is left to this script.
+if {[info exists ::env(KEEP_CLOCK_TREE)] && $::env(KEEP_CLOCK_TREE) ne ""} {
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "cts: $kept buffers and inverters of the clock trees kept as built"
+}
 
 # winner bits
 # The lowest read address bit of each heap level comes from the compare, so

@@ -19,6 +19,11 @@ FILES_$(TOP) := $(if $(wildcard $(GRADE_TREE)/design.json),$(shell python3 flow/
 # release 1.0's partition outline: its core width, the die less the margin
 PARTITION_CORE_WIDTH = 163.782
 
+# the top's output stages: the late-departure count's registers (ECO 1) stay
+# out of the fences under the partitions, which global routing could not
+# cross with them in (G02)
+OUTPUT_STAGE_FREE = u_output_stage\.(transfer_time|late_transfers|late|judged|low_borrow|low_zero|middle_borrow|middle_zero|high_sign|high_zero)\y
+
 # clock trees
 CTS_MAX_SKEW := $(call grade_figure,grade_cts_max_skew)
 CTS_MAX_SLEW := $(call grade_figure,grade_cts_max_slew)
@@ -31,7 +36,10 @@ VT_BUDGET_txs_port := $(call grade_figure,grade_slvt_plan_txs_port)
 VT_BUDGET_burnet_txs := $(call grade_figure,grade_slvt_plan_burnet_txs)
 export VT_BUDGET_PCT = $(VT_BUDGET_$*)
 export VT_LIMIT_PCT := $(call grade_figure,grade_slvt_limit)
-GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*)
+GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*) keep-clock-tree-$(KEEP_CLOCK_TREE)
+
+# the clock trees as built: repair may not resize their buffers for skew
+export KEEP_CLOCK_TREE = 1
 
 # each level's design description at the grade, for sign-off's
 # configurations of the grade: the core clock at the grade's period
@@ -42,3 +50,26 @@ $(GRADE_DESIGNS)/$(PARTITION).json: designs/$(PARTITION).json $(GRADE_FIGURES) $
 	python3 scripts/grade_design.py --design $< --figures $(GRADE_FIGURES) --sdc $(call sdc_of,$(PARTITION)) --out $@
 $(GRADE_DESIGNS)/$(TOP).json: $(GRADE_TREE)/design.json $(GRADE_FIGURES) $(call sdc_of,$(TOP)) scripts/grade_design.py FORCE
 	python3 scripts/grade_design.py --design $< --figures $(GRADE_FIGURES) --sdc $(call sdc_of,$(TOP)) --out $@
+
+# the project's own checks on the grade's layouts: the ECO checks' rules,
+# pointed at the grade's top, its partition and its design description
+ECO_LAYOUT = $(BUILD)/$(TOP)
+ECO_CHECKS = $(BUILD)/checks
+ECO_DESIGN = $(GRADE_DESIGNS)/$(TOP).json
+ECO_XCHECK = $(GRADE_TREE)/tb/reset_xcheck_tb.sv
+ECO_IR_LIMITS = signoff/$(TOP)_$(GRADE).limits.toml
+ECO_IR_PARTITION_FIGURES = $(RELEASE_BUILD)/signoff/$(PARTITION)_$(GRADE)/report.json
+
+# SLVT share of each level after synthesis, placement, the clock tree,
+# detailed routing and at the end
+GRADE_SLVT_FILES = $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v \
+	$(foreach stage,4_place 5_cts 7_route final,$(BUILD)/$(level)/$(stage).def))
+$(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.odb flow/write_def.tcl
+	$(call layout,flow/write_def.tcl,write_def_cts)
+$(BUILD)/%/7_route.def: $(BUILD)/%/7_route.odb flow/write_def.tcl
+	$(call layout,flow/write_def.tcl,write_def_route)
+.PHONY: slvt-stages
+slvt-stages: $(GRADE_SLVT_FILES)
+	@mkdir -p $(ECO_CHECKS)/slvt
+	python3 scripts/slvt_share.py $(GRADE_SLVT_FILES) > $(ECO_CHECKS)/slvt/stages.txt; \
+	  status=$$?; cat $(ECO_CHECKS)/slvt/stages.txt; exit $$status

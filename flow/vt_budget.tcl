@@ -70,6 +70,9 @@ proc hold_vt_budget {stage} {
         foreach entry [lsort -real -decreasing -index 0 $ranked] {
             if {$swapped >= $excess} break
             lassign $entry first inst
+            # cells without a timed data pin, such as the trees' buffers,
+            # and cells kept as built stay as they are
+            if {$first >= 1e29 || [$inst isDoNotTouch]} continue
             if {$first < $floor} break
             set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
             if {$twin eq "NULL" || [vt_inst_slack $inst] < $floor} continue
