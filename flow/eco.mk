@@ -122,6 +122,11 @@ $(eval $(call equiv_proof,equiv-$(ECO),$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth.v
 signoff-1.0:
 	bash scripts/signoff.sh 1.0
 
+# the 1.25 GHz grade: both levels built, signed off and checked
+.PHONY: signoff-1g25
+signoff-1g25:
+	bash scripts/signoff.sh 1g25
+
 eco-tree: $(ECO_TREE)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
 eco-cone: $(ECO_BUILD)/cone.tcl

@@ -31,18 +31,19 @@ scan-sim-eco: eco-view $(call eco_file,final.v) $(call eco_file,scan_chains.tsv)
 	SCAN_SIM="$(SCAN_SIM_RUN)" python3 scripts/scan_shift.py $(TOP) --build $(ECO_VIEW) --work $(ECO_CHECKS)/scansim $(SCAN_SIM_ARGS)
 
 # four-state reset runs of the patched RTL and bench
+ECO_XCHECK ?= $(dir $(ECO_DESIGN))tb/reset_xcheck_tb.sv
 reset-checks-eco: $(abspath $(ECO_DESIGN))
 	RESET_CHECKS_DIR=$(ECO_CHECKS)/reset_checks RESET_CHECKS_DESIGN=$(ECO_DESIGN) \
-	  RESET_CHECKS_XCHECK=$(dir $(ECO_DESIGN))tb/reset_xcheck_tb.sv bash tools/reset_checks.sh
+	  RESET_CHECKS_XCHECK=$(ECO_XCHECK) bash tools/reset_checks.sh
 
 # flat timing of the ECO's top with the six partition copies
 flat-timing-eco: $(foreach name,final.v final.spef,$(call eco_file,$(name)) $(call partition_file,$(name))) \
 	  $(foreach corner,ss ff,$(call partition_file,views/$(PARTITION)_$(corner).lib)) \
 	  $(call partition_file,reports/final_summary.txt)
 	LAYOUT_RUN="$(LAYOUT_RUN)" python3 scripts/flat_timing.py --level $(TOP) \
-	  --top $(ECO_LAYOUT)/final.v --top-spef $(ECO_LAYOUT)/final.spef --top-sdc constraints/$(TOP).sdc \
+	  --top $(ECO_LAYOUT)/final.v --top-spef $(ECO_LAYOUT)/final.spef --top-sdc $(call sdc_of,$(TOP)) \
 	  --partition $(PARTITION) --partition-netlist $(BUILD)/$(PARTITION)/final.v \
-	  --partition-spef $(BUILD)/$(PARTITION)/final.spef --partition-sdc constraints/$(PARTITION).sdc \
+	  --partition-spef $(BUILD)/$(PARTITION)/final.spef --partition-sdc $(call sdc_of,$(PARTITION)) \
 	  --views $(BUILD)/$(PARTITION)/views --flow-summary $(BUILD)/$(PARTITION)/reports/final_summary.txt \
 	  --copies 6 --out $(ECO_CHECKS)/flat
 
@@ -54,7 +55,7 @@ gate-sim-eco: eco-view $(call eco_file,synth.v) $(call eco_file,final.v) $(abspa
 # static IR drop of the ECO's top, with the partition's sign-off figures
 ECO_IR_DIR = $(ECO_CHECKS)/ir
 ECO_IR_VCD = $(ECO_IR_DIR)/workload.vcd
-ECO_IR_LIMITS = signoff/$(TOP)_$(ECO).limits.toml
+ECO_IR_LIMITS ?= signoff/$(TOP)_$(ECO).limits.toml
 ECO_IR_PARTITION_FIGURES ?= $(BUILD)/signoff/$(PARTITION)/report.json
 
 ir-eco: $(ECO_IR_DIR)/ir_drop.log $(ECO_IR_PARTITION_FIGURES) $(ECO_IR_LIMITS) scripts/ir_check.py
@@ -78,9 +79,9 @@ $(ECO_IR_DIR)/$(PARTITION)_pieces.lef: $(call partition_file,views/$(PARTITION).
 
 $(ECO_IR_DIR)/ir_drop.log: $(call eco_file,final.def) $(call eco_file,final.spef) $(ECO_IR_VCD) \
 	  $(ECO_IR_DIR)/VDD.vsrc $(ECO_IR_DIR)/VSS.vsrc $(ECO_IR_DIR)/$(PARTITION)_pieces.lef \
-	  $(call partition_file,views/$(PARTITION)_tt.lib) $(ECO_IR_PARTITION_FIGURES) flow/ir_drop.tcl constraints/$(TOP).sdc
+	  $(call partition_file,views/$(PARTITION)_tt.lib) $(ECO_IR_PARTITION_FIGURES) flow/ir_drop.tcl $(call sdc_of,$(TOP))
 	partition_mw=$$(python3 scripts/ir_check.py figure $(ECO_IR_PARTITION_FIGURES) power_mw) || { echo "$$partition_mw"; exit 1; }; \
-	LEVEL=$(TOP) SIGNOFF_MODE=func SDC_FILE=constraints/$(TOP).sdc DEF_FILE=$(ECO_LAYOUT)/final.def \
+	LEVEL=$(TOP) SIGNOFF_MODE=func SDC_FILE=$(call sdc_of,$(TOP)) DEF_FILE=$(ECO_LAYOUT)/final.def \
 	  PIECES_LEF=$(ECO_IR_DIR)/$(PARTITION)_pieces.lef SPEF_FILE=$(ECO_LAYOUT)/final.spef \
 	  VCD_FILE=$(ECO_IR_VCD) VCD_SCOPE=burnet_txs_tb/dut LIBS_TT="$(LIBS_TT)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  BLOCK_LIBS=$(BUILD)/$(PARTITION)/views/$(PARTITION)_tt.lib PARTITION=$(PARTITION) PARTITION_POWER_MW=$$partition_mw \

@@ -2,14 +2,15 @@
 # both levels from RTL to GDS, the sign-off command on each, partition first,
 # and the project's own checks on the final layouts. With 1.1 (the default)
 # the top is release 1.0's routed top with ECO 1 on it; with 1.0 it is
-# release 1.0's top as released.
+# release 1.0's top as released; with 1g25 both levels are the 1.25 GHz
+# grade's, laid out in their own build folder.
 set -u
 cd "$(dirname "$0")/.."
 
 RELEASE=${1:-1.1}
 case $RELEASE in
-    1.0|1.1) ;;
-    *) echo "release 1.0 or 1.1, not $RELEASE"; exit 2 ;;
+    1.0|1.1|1g25) ;;
+    *) echo "release 1.0 or 1.1, or the grade 1g25, not $RELEASE"; exit 2 ;;
 esac
 
 BUILD=${BUILD:-build}
@@ -52,6 +53,55 @@ signoff_level() {
 layout() {
     make BUILD="$BUILD" THREADS="$THREADS" "$@"
 }
+
+# the 1.25 GHz grade: both levels in the grade's build folder, the top from
+# ECO 1's patched tree in the release build folder
+if [ "$RELEASE" = 1g25 ]; then
+    grade() {
+        make BUILD="$BUILD/1g25" RELEASE_BUILD="$BUILD" GRADE=1g25 THREADS="$THREADS" "$@"
+    }
+    step eco-tree layout eco-tree
+    step layout-txs_port_1g25 grade partition "$BUILD/1g25/txs_port/final.v"
+    step layout-burnet_txs_1g25 grade gds-burnet_txs picture-burnet_txs "$BUILD/1g25/burnet_txs/final.v"
+    step grade-designs grade grade-designs
+    step signoff-txs_port_1g25 signoff_level txs_port_1g25
+    results=$LOGS/results
+    rm -f "$results".*
+    background() {
+        local name=$1
+        shift
+        step "$name" "$@" >> "$results.$name"
+    }
+    background signoff-burnet_txs_1g25 signoff_level burnet_txs_1g25 &
+    {
+        for check in "scan-sim-txs_port grade scan-sim-txs_port" \
+                     "scan-sim-burnet_txs grade scan-sim-eco" \
+                     "equiv-txs_port grade equiv-txs_port" \
+                     "equiv-burnet_txs grade equiv-burnet_txs" \
+                     "reset-checks grade reset-checks-eco" \
+                     "flat-timing grade flat-timing-eco" \
+                     "gate-sim-burnet_txs grade gate-sim-eco" \
+                     "ir grade ir-eco" \
+                     "slvt grade slvt-stages" \
+                     "floorplan grade floorplan-eco"; do
+            background $check
+        done
+    } &
+    wait
+    for file in "$results".*; do
+        cat "$file"
+        if grep -q "^PASS" "$file"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures="$failures $(basename "$file" | sed 's/^results\.//')"
+        fi
+    done
+    echo "failed steps:${failures:- none}"
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+fi
 
 # both layouts first, the top on the partition's views, and the partition's
 # sign-off, whose power the top's power and IR drop take for each copy; then
