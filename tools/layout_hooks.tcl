@@ -5,6 +5,10 @@ proc build_clock_tree {max_skew max_slew {nets {}}} {
     if {[llength $nets]} {
         lappend options -clk_nets $nets
     }
+    # the cells that the tree may be built with, where CTS_BUF_LIST names them
+    if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+        lappend options -buf_list $::env(CTS_BUF_LIST)
+    }
     clock_tree_synthesis {*}$options
 }
 
