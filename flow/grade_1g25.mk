@@ -36,10 +36,17 @@ VT_BUDGET_txs_port := $(call grade_figure,grade_slvt_plan_txs_port)
 VT_BUDGET_burnet_txs := $(call grade_figure,grade_slvt_plan_burnet_txs)
 export VT_BUDGET_PCT = $(VT_BUDGET_$*)
 export VT_LIMIT_PCT := $(call grade_figure,grade_slvt_limit)
-GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*) keep-clock-tree-$(KEEP_CLOCK_TREE)
+GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*) keep-clock-tree-$(KEEP_CLOCK_TREE) $(CTS_BUF_LIST)
 
 # the clock trees as built: repair may not resize their buffers for skew
 export KEEP_CLOCK_TREE = 1
+# and built of buffers of four times the smallest drive or more: with the
+# SLVT libraries the tree builder balanced a branch of the partition's tree
+# with BUFx2 and BUFx3 cells (74 of them, against one at release 1.0), whose
+# slow edges put that branch 48 ps after the port registers' mean once
+# routed (G03), against sign-off's 40
+CTS_BUF_LIST = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_BUF_LIST
 
 # each level's design description at the grade, for sign-off's
 # configurations of the grade: the core clock at the grade's period
