@@ -17,10 +17,10 @@ $(BUILD)/$(PARTITION)/views/$(PARTITION)_tt.lib $(BUILD)/$(PARTITION)/views/$(PA
 TOP_VIEWS = $(BUILD)/$(TOP)/views
 partition_lib = $(BUILD)/$(PARTITION)/views/$(PARTITION)_$(1).lib
 
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef flow/views.tcl constraints/$(TOP).sdc \
+$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TOP)/final.spef flow/views.tcl $(call sdc_of,$(TOP)) $(SDC_SOURCES) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call partition_lib,$(corner)))
 	@mkdir -p $(@D)
-	grep -v set_driving_cell constraints/$(TOP).sdc > $(@D)/$(TOP)_views.sdc
+	grep -v set_driving_cell $(call sdc_of,$(TOP)) > $(@D)/$(TOP)_views.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views of $(TOP) at $$corner"; \
 	  LEVEL=$(TOP) SIGNOFF_MODE=func VIEW_CORNER=$$corner SDC_FILE=$(@D)/$(TOP)_views.sdc \
@@ -72,9 +72,10 @@ $(HANDOFF)/$(TOP)/$(TOP).lef: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.def 
 	  --check $@.cut > $(@D)/notch_check.txt || { cat $(@D)/notch_check.txt; exit 1; }
 	mv $@.cut $@
 
-# constraints of each mode, with the mode written in
+# constraints of each mode, with the mode written in and the files that they
+# source taken in
 define mode_sdc_rule
-$$(HANDOFF)/%_$(1).sdc: constraints/$$$$(*F).sdc scripts/mode_sdc.py
+$$(HANDOFF)/%_$(1).sdc: $$$$(call sdc_of,$$$$(*F)) $(SDC_SOURCES) scripts/mode_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/mode_sdc.py --mode $(1) --out $$@ $$<
 endef

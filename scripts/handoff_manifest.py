@@ -30,7 +30,7 @@ def views(level, build, top):
         rows.append((f"Liberty {corner.upper()}", f"{level}_{corner}.lib",
                      f"{build}/{level}/views/{level}_{corner}.lib", "written from constraints without driving cells"))
     for mode in ("func", "shift"):
-        rows.append((f"SDC {mode}", f"{level}_{mode}.sdc", f"handoff-{level}", f"constraints/{level}.sdc with the mode set"))
+        rows.append((f"SDC {mode}", f"{level}_{mode}.sdc", f"handoff-{level}", "the level's constraints with the mode set and their sourced files taken in"))
     return rows
 
 

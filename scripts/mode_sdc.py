@@ -12,6 +12,9 @@ import sys
 
 MODES = ("func", "shift")
 
+# a line that sources one of the project's own constraint files
+SOURCED = re.compile(r"^source (constraints/[\w.]+\.tcl)\n", re.MULTILINE)
+
 SELECTION = re.compile(
     r"^set mode func\n"
     r"if \{\[info exists ::env\(SIGNOFF_MODE\)\]\} \{\n"
@@ -36,6 +39,14 @@ def main():
         return 1
 
     text = SELECTION.sub(f"# mode {args.mode}, written from {args.sdc}\nset mode {args.mode}\n", text)
+
+    # the project's files that the constraints source are taken in, so that
+    # the copy stands alone
+    def taken_in(match):
+        path = match.group(1)
+        with open(path) as sourced:
+            return f"# {path}, taken in\n{sourced.read().rstrip()}\n# end of {path}\n"
+    text = SOURCED.sub(taken_in, text)
     with open(args.out, "w") as handle:
         handle.write(text)
     return 0
