@@ -354,6 +354,46 @@ for {set port 0} {$port < 6} {incr port} {
         [expr {$low + 1.0}] [expr {$high - 1.0}]
 }
 
+# pins where a released layout has them, where PIN_PLACES names its table:
+# a grade keeps the released pins, though its output stages' fences, over
+# which the departure pins stand, may come out a little longer or shorter
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    set table [open $::env(PIN_PLACES)]
+    set moved 0
+    set listed 0
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line "\t"] name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "$::env(PIN_PLACES): no port $name or layer $layer_name"
+        }
+        incr listed
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] == 1} {
+            set boxes [[lindex $bpins 0] getBoxes]
+            if {[llength $boxes] == 1} {
+                set box [lindex $boxes 0]
+                if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $x1 && [$box yMin] == $y1 \
+                        && [$box xMax] == $x2 && [$box yMax] == $y2} continue
+            }
+        }
+        foreach bpin $bpins {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        incr moved
+    }
+    close $table
+    if {$listed != [llength [$block getBTerms]]} {
+        error "$::env(PIN_PLACES) lists $listed of [llength [$block getBTerms]] ports"
+    }
+    puts "floorplan: $moved of $listed pins moved to where $::env(PIN_PLACES) has them"
+}
+
 set unplaced [lmap bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]]} continue
     $bterm getName

@@ -24,6 +24,12 @@ PARTITION_CORE_WIDTH = 163.782
 # cross with them in (G02)
 OUTPUT_STAGE_FREE = u_output_stage\.(transfer_time|late_transfers|late|judged|low_borrow|low_zero|middle_borrow|middle_zero|high_sign|high_zero)\y
 
+# the top's pins where release 1.0 has them (and release 1.1, whose ECO
+# kept them): the late count's registers left the fences, which came out
+# shorter, and the departure pins over them moved up to 0.5 um (G04)
+PIN_PLACES = flow/pins/$(TOP)_1.0.tsv
+PIN_PLACES_$(TOP) = $(PIN_PLACES)
+
 # clock trees
 CTS_MAX_SKEW := $(call grade_figure,grade_cts_max_skew)
 CTS_MAX_SLEW := $(call grade_figure,grade_cts_max_slew)
@@ -80,3 +86,16 @@ slvt-stages: $(GRADE_SLVT_FILES)
 	@mkdir -p $(ECO_CHECKS)/slvt
 	python3 scripts/slvt_share.py $(GRADE_SLVT_FILES) > $(ECO_CHECKS)/slvt/stages.txt; \
 	  status=$$?; cat $(ECO_CHECKS)/slvt/stages.txt; exit $$status
+
+# the small picture of the grade's top for the documents, committed
+doc/images/$(TOP)_$(GRADE).png: $(BUILD)/$(TOP)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$@ PICTURE_WIDTH=600 \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(VIEWS_$(TOP)))" \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(TOP)/reports/doc_picture.log 2>&1
+
+# the table of release 1.0's top pins, from its routed layout in the release
+# build; committed, with this rule as its generator
+.PHONY: pin-places
+pin-places: $(RELEASE_BUILD)/$(TOP)/final.def scripts/pin_places.py
+	python3 scripts/pin_places.py $< --out flow/pins/$(TOP)_1.0.tsv
