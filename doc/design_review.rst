@@ -242,3 +242,34 @@ Review of the three-lane plan
      - None needed, because the kit names them fakeram_256x64, fakeram_32x46
        and fakeram7_128x64.
      - none needed
+
+Release 1.1 review
+------------------
+
+Release 1.1 was checked from a clean checkout of its README commit with an
+empty build folder; ``make signoff`` gave what the README states. Two
+checks of the project were found weak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The SLVT check counted every component of a DEF, fill and tap cells
+       included: E23 read "0.0% of 1260653 cells" for a top of 57,985 logic
+       and clock cells, so at the 1.25 GHz grade SLVT could have taken far
+       more than a quarter of the logic and passed.
+     - serious
+     - The check counts each level's own logic and clock cells, leaves out
+       fill, tap and decap cells, macros and partitions, and prints what
+       it left out and how many.
+     - the check seen to fail on the released partition with 30% SLVT
+       (Own checks seen to fail); make slvt-stages on the grade's layouts
+   * - The goal on the ECO's rerouted nets (at most 58,000) sat just under
+       the top's 58,859 nets and could not catch a regression.
+     - minor
+     - The goal is 39,335, 5% over E23's 37,462.
+     - the goals check on E23, which passed with 37,462
