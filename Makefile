@@ -79,7 +79,7 @@ export MACRO_LEFS := $(MACRO_LEFS)
 export LIBS_SS := $(LIBS_SS)
 export LIBS_FF := $(LIBS_FF)
 export MACRO_LIBS := $(MACRO_LIBS)
-export DONT_USE_CELLS OUTPUT_STAGE_FREE PIN_PLACES PARTITION_UTILIZATION PARTITION_CORE_WIDTH PARTITION_STRIP PARTITION_PIN_ORDER TOP_DIE TOP_NOTCH PLACE_DENSITY SCAN_CHAINS
+export DONT_USE_CELLS OUTPUT_STAGE_FREE PIN_PLACES PARTITION_M5_PITCH PARTITION_UTILIZATION PARTITION_CORE_WIDTH PARTITION_STRIP PARTITION_PIN_ORDER TOP_DIE TOP_NOTCH PLACE_DENSITY SCAN_CHAINS
 export CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_CELLS GRT_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 export LAYOUT_DONT_USE LAYOUT_EFFORT LAYOUT_HOOKS
 
@@ -102,7 +102,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.key | $(BUILD)/%/synth.v
 	$(call layout,flow/$*_floorplan.tcl,floorplan)
 
 $(BUILD)/%/power.key: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/2_floorplan.odb flow/common.tcl flow/vt_budget.tcl flow/$*_power.tcl,)
+	$(call refresh_key,$(BUILD)/$*/2_floorplan.odb flow/common.tcl flow/vt_budget.tcl flow/$*_power.tcl,$(PARTITION_M5_PITCH))
 
 $(BUILD)/%/3_power.odb: $(BUILD)/%/power.key | $(BUILD)/%/2_floorplan.odb
 	$(call layout,flow/$*_power.tcl,power)

@@ -30,6 +30,12 @@ OUTPUT_STAGE_FREE = u_output_stage\.(transfer_time|late_transfers|late|judged|lo
 PIN_PLACES = flow/pins/$(TOP)_1.0.tsv
 PIN_PLACES_$(TOP) = $(PIN_PLACES)
 
+# the partition's M5 straps at half release 1.0's pitch: at 800 ps the
+# static drop read 0.899% (VDD) against 0.75% at an SRAM clock buffer at a
+# row end beside a heap column (G04, S19); the layers and the M6 supply
+# pins stay as released
+PARTITION_M5_PITCH = 2.7
+
 # clock trees
 CTS_MAX_SKEW := $(call grade_figure,grade_cts_max_skew)
 CTS_MAX_SLEW := $(call grade_figure,grade_cts_max_slew)
