@@ -785,6 +785,29 @@ Means of the grade, by class, decided from these paths:
 The plan is judged at the clock tree and global route of each level, and
 the last violations go to the scripted repair on the routed database.
 
+As built (G02 to G06, ``runs/g02_grade_layouts.rst``). Four more means
+came out of the layouts' paths and sign-off:
+
+- The clock trees are kept as built once the tree stage ends: setup repair
+  resized the partition's tree buffers for skew on purpose, which is left
+  to the tree script. They are built of BUFx4f and larger buffers: with
+  the SLVT libraries the tree builder balanced a branch with BUFx2 and
+  BUFx3 cells whose slow edges put it 48.6 ps after the port registers'
+  mean once routed, against sign-off's 40 ps.
+- The late-departure count's registers at the top stay out of the output
+  stages' fences with the logic that only they use; with them in, the
+  fences held 6,096 cells against release 1.0's 4,066 and global routing
+  overflowed under port 0. The top's pins are placed from release 1.0's
+  table, since the departure pins stand over the fences.
+- The partition's core grid has M5 straps at 2.7 um, half release 1.0's
+  pitch, on the same layers and under the same M6 supply pins: at 800 ps
+  the static drop read 0.899% against 0.75% at an SRAM clock buffer beside
+  a heap column.
+- Useful skew was not used.
+
+The partition draws 223.0 mW in the workload at 800 ps (S21), against
+212.6 mW at 869.5 ps.
+
 Mutants that no port sees
 -------------------------
 
