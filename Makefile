@@ -109,7 +109,7 @@ $(BUILD)/%/3_power.odb: $(BUILD)/%/power.key | $(BUILD)/%/2_floorplan.odb
 
 # scan: the flops take their scan twins, and chains are stitched after a first placement
 $(BUILD)/%/scan.key: $(BUILD)/%/3_power.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/vt_budget.tcl flow/scan.tcl flow/$*_scan.tcl $(call sdc_of,$*) $(SDC_SOURCES),$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS)$(GRADE_LAYOUT_SETTINGS))
+	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/vt_budget.tcl flow/scan.tcl flow/$*_scan.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/3_1_scan.odb: export SCAN_CHAIN_FILE = $(@D)/scan_chains.tsv
 $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/scan.key | $(BUILD)/%/3_power.odb
@@ -119,7 +119,7 @@ $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/3_1_scan.odb
 	@test -f $@
 
 $(BUILD)/%/place.key: $(BUILD)/%/3_1_scan.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/vt_budget.tcl flow/place.tcl $(call sdc_of,$*) $(SDC_SOURCES),$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)$(GRADE_LAYOUT_SETTINGS))
+	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/vt_budget.tcl flow/place.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/place.key | $(BUILD)/%/3_1_scan.odb
 	$(call layout,flow/place.tcl,place)
@@ -138,7 +138,7 @@ $(BUILD)/%/reports/grt_classes.txt: $(BUILD)/%/6_grt.odb flow/class_paths.tcl $$
 	$(call layout,flow/class_paths.tcl,grt_classes)
 
 # clock tree, routing and the final layout, timed at the slow and fast corners
-STAGE_SCRIPTS = flow/common.tcl flow/vt_budget.tcl flow/corners.tcl $(LAYOUT_HOOKS) $(call sdc_of,$*) $(SDC_SOURCES)
+STAGE_SCRIPTS = flow/common.tcl flow/vt_budget.tcl flow/corners.tcl $(LAYOUT_HOOKS) $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*)
 ROUTING_SETTINGS = $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*) $(SETUP_MARGIN) $(HOLD_MARGIN_$*) $(HOLD_CELLS) $(LAYOUT_DONT_USE) $(LAYOUT_EFFORT)$(GRADE_LAYOUT_SETTINGS)
 
 $(BUILD)/%/cts.key: $(BUILD)/%/4_place.odb FORCE
