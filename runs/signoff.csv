@@ -46,3 +46,18 @@ txs_port,setup_slack_ns,0.006267
 txs_port,synth_cells,32196
 txs_port,timed_endpoints,41896
 txs_port,wire_length_um,479059
+txs_port_1g25,bench_lane_interval_cycles,2
+txs_port_1g25,bench_loop_cycles,8
+txs_port_1g25,bench_port_mdeps,647.8
+txs_port_1g25,cell_area_um2,6704.45
+txs_port_1g25,core_area_um2,30158.8
+txs_port_1g25,die_area_um2,30915
+txs_port_1g25,excepted_endpoints,0
+txs_port_1g25,exceptions,4
+txs_port_1g25,hold_slack_ns,0.012204
+txs_port_1g25,period_ns,0.8
+txs_port_1g25,power_mw,223.048
+txs_port_1g25,setup_slack_ns,0.012849
+txs_port_1g25,synth_cells,31446
+txs_port_1g25,timed_endpoints,41896
+txs_port_1g25,wire_length_um,467928
