@@ -127,6 +127,11 @@ signoff-1.0:
 signoff-1g25:
 	bash scripts/signoff.sh 1g25
 
+# the grade's views for chip integration, from the grade's build folder
+.PHONY: handoff-1g25
+handoff-1g25:
+	$(MAKE) GRADE=1g25 BUILD=$(BUILD)/1g25 RELEASE_BUILD=$(BUILD) THREADS=$(THREADS) handoff
+
 eco-tree: $(ECO_TREE)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
 eco-cone: $(ECO_BUILD)/cone.tcl

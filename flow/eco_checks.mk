@@ -57,9 +57,12 @@ ECO_IR_DIR = $(ECO_CHECKS)/ir
 ECO_IR_VCD = $(ECO_IR_DIR)/workload.vcd
 ECO_IR_LIMITS ?= signoff/$(TOP)_$(ECO).limits.toml
 ECO_IR_PARTITION_FIGURES ?= $(BUILD)/signoff/$(PARTITION)/report.json
+# the partition's configuration, whose report and limits the check takes
+ECO_IR_PARTITION_LEVEL ?= $(PARTITION)
 
 ir-eco: $(ECO_IR_DIR)/ir_drop.log $(ECO_IR_PARTITION_FIGURES) $(ECO_IR_LIMITS) scripts/ir_check.py
 	python3 scripts/ir_check.py check --dir $(ECO_IR_DIR) --vcd $(ECO_IR_VCD) --partition $(ECO_IR_PARTITION_FIGURES) \
+	  --level $(ECO_IR_PARTITION_LEVEL) --partition-limits signoff/$(ECO_IR_PARTITION_LEVEL).limits.toml \
 	  --top-limits $(ECO_IR_LIMITS) > $(ECO_IR_DIR)/ir_check.txt; \
 	  status=$$?; cat $(ECO_IR_DIR)/ir_check.txt; exit $$status
 
@@ -80,7 +83,7 @@ $(ECO_IR_DIR)/$(PARTITION)_pieces.lef: $(call partition_file,views/$(PARTITION).
 $(ECO_IR_DIR)/ir_drop.log: $(call eco_file,final.def) $(call eco_file,final.spef) $(ECO_IR_VCD) \
 	  $(ECO_IR_DIR)/VDD.vsrc $(ECO_IR_DIR)/VSS.vsrc $(ECO_IR_DIR)/$(PARTITION)_pieces.lef \
 	  $(call partition_file,views/$(PARTITION)_tt.lib) $(ECO_IR_PARTITION_FIGURES) flow/ir_drop.tcl $(call sdc_of,$(TOP))
-	partition_mw=$$(python3 scripts/ir_check.py figure $(ECO_IR_PARTITION_FIGURES) power_mw) || { echo "$$partition_mw"; exit 1; }; \
+	partition_mw=$$(python3 scripts/ir_check.py figure $(ECO_IR_PARTITION_FIGURES) power_mw --level $(ECO_IR_PARTITION_LEVEL)) || { echo "$$partition_mw"; exit 1; }; \
 	LEVEL=$(TOP) SIGNOFF_MODE=func SDC_FILE=$(call sdc_of,$(TOP)) DEF_FILE=$(ECO_LAYOUT)/final.def \
 	  PIECES_LEF=$(ECO_IR_DIR)/$(PARTITION)_pieces.lef SPEF_FILE=$(ECO_LAYOUT)/final.spef \
 	  VCD_FILE=$(ECO_IR_VCD) VCD_SCOPE=burnet_txs_tb/dut LIBS_TT="$(LIBS_TT)" MACRO_LIBS="$(MACRO_LIBS)" \

@@ -78,6 +78,7 @@ ECO_DESIGN = $(GRADE_DESIGNS)/$(TOP).json
 ECO_XCHECK = $(GRADE_TREE)/tb/reset_xcheck_tb.sv
 ECO_IR_LIMITS = signoff/$(TOP)_$(GRADE).limits.toml
 ECO_IR_PARTITION_FIGURES = $(RELEASE_BUILD)/signoff/$(PARTITION)_$(GRADE)/report.json
+ECO_IR_PARTITION_LEVEL = $(PARTITION)_$(GRADE)
 
 # SLVT share of each level after synthesis, placement, the clock tree,
 # detailed routing and at the end

@@ -141,9 +141,9 @@ def partition_figures(path, name=PARTITION):
 
 
 def print_figure(args):
-    figures = partition_figures(args.figures)
+    figures = partition_figures(args.figures, args.level)
     if args.name not in figures:
-        raise CheckError(f"no {args.name} of {PARTITION} in {args.figures}")
+        raise CheckError(f"no {args.name} of {args.level} in {args.figures}")
     print(figures[args.name])
     return 0
 
@@ -252,7 +252,7 @@ def check(args):
                   f"({100.0 * cells[0] / supply:.3f}%) at {cells[1]} ({cells[2]}, {cells[3]})")
         top_pct = max(top_pct, pct)
 
-    figures = partition_figures(args.partition)
+    figures = partition_figures(args.partition, args.level)
     if "ir_drop_pct" not in figures:
         raise CheckError(f"no ir_drop_pct of {PARTITION} in {args.partition}")
     partition_pct = figures["ir_drop_pct"]
@@ -283,6 +283,7 @@ def main():
     figure = commands.add_parser("figure")
     figure.add_argument("figures")
     figure.add_argument("name")
+    figure.add_argument("--level", default=PARTITION, help="the partition's configuration, whose report it must be")
 
     judged = commands.add_parser("check")
     judged.add_argument("--dir", required=True, help="the session's output folder")
@@ -290,6 +291,7 @@ def main():
     judged.add_argument("--partition", required=True, help="the partition's figures: table or report.json")
     judged.add_argument("--top-limits", default="signoff/burnet_txs.limits.toml")
     judged.add_argument("--partition-limits", default="signoff/txs_port.limits.toml")
+    judged.add_argument("--level", default=PARTITION, help="the partition's configuration, whose report it must be")
     judged.add_argument("--total-budget", type=float, default=3.0, help="percent of the supply for both levels")
     judged.add_argument("--min-activity", type=float, default=0.95, help="share of pins the dump must cover")
 
