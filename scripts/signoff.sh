@@ -61,6 +61,9 @@ if [ "$RELEASE" = 1g25 ]; then
         make BUILD="$BUILD/1g25" RELEASE_BUILD="$BUILD" GRADE=1g25 THREADS="$THREADS" "$@"
     }
     step eco-tree layout eco-tree
+    # the [frozen] starts: release 1.0's routed partition and release 1.1's
+    # top (E23), built as released
+    step release-starts layout "$BUILD/txs_port/final.def" "$BUILD/eco1/final.def"
     step layout-txs_port_1g25 grade partition "$BUILD/1g25/txs_port/final.v"
     step layout-burnet_txs_1g25 grade gds-burnet_txs picture-burnet_txs "$BUILD/1g25/burnet_txs/final.v"
     step grade-designs grade grade-designs
