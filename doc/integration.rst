@@ -41,6 +41,43 @@ netlist, GDS, database, parasitics, abstract and timing views of release
 The routed top of release 1.0 (S10), which ECO 1 starts from; the README
 shows release 1.1's.
 
+Release 1.2, the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 runs release 1.1's function with the core clock at 800 ps
+(1.25 GHz) at SS, 0.63 V, 100 C. Both levels are laid out anew (G06),
+inside release 1.0's outlines and with release 1.0's pins, pin order and
+pin shapes at both levels, which sign-off's ``frozen`` check compares with
+release 1.0's partition and with release 1.1's top (S21). What changes for
+the chip:
+
+- The clock: ``core_clk`` at 800 ps, with 26 ps of setup and 8 ps of hold
+  uncertainty; ``hclk`` (2.5 ns), the shift clock (10 ns) and every port
+  budget stay as released: AHB-Lite 1.1 ns, ``dep<k>`` and
+  ``dep<k>_ready`` 350 ps, ``tsu_time`` and ``tsu_start`` 435 ps. The
+  top's scan inputs keep half a core period (400 ps) in functional mode,
+  and the resets and the bridge's crossings are bounded to one core period.
+- The timing and power views: every view of both levels is new (``make
+  handoff-1g25``, into ``build/1g25/handoff/``), and the delivered SDC takes
+  in the grade's figures, so it stands alone.
+- The supply current: the workload draws 223.0 mW in each partition (S21),
+  against 212.6 mW at release 1.0; the top's own check reads 1,357.3 mW for
+  the top with its six partitions, about 1.94 A at 0.7 V, and a static
+  drop of 1.841% (VDD) and 2.122% (VSS) at the top, 0.351% in the
+  partition and 2.473% summed. The partition's core grid has M5 straps at
+  2.7 um, half release 1.0's pitch; its M6 supply pins and the top's grid,
+  straps and bumps are release 1.0's.
+- Threshold voltages: SLVT cells make up 18.7% of the partition's logic
+  and clock cells and 9.2% of the top's (at most 25% at each level); the
+  releases used none. Sign-off's power at TT reads the partition's leakage
+  at 4.79 mW (S21) against release 1.0's 4.67 mW (S13).
+
+The grade's top picture:
+
+.. image:: images/burnet_txs_1g25.png
+   :width: 400
+   :alt: routed burnet_txs top level of the 1.25 GHz grade
+
 Hand-off views
 --------------
 

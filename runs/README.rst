@@ -331,3 +331,60 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 194,916 with the partitions
+   * - G01
+     - both, 1.25 GHz grade
+     - placement trial at 800 ps, by class of path, with and without SLVT
+       (``g01_grade_trial.rst``)
+     - partition -14.89, top -53.03 with release 1.0's settings; +21.65
+       and +19.67 with SLVT held at 20% (ideal clocks)
+     -
+     -
+     -
+     -
+     -
+   * - G02 to G06
+     - both, 1.25 GHz grade
+     - layouts to GDS: trees kept as built and of BUFx4f and larger, the
+       late count's registers out of the fences, release 1.0's pins from a
+       table, the partition's M5 straps at 2.7 um
+       (``g02_grade_layouts.rst``)
+     - G06: partition +12.68, top met (latches that borrow at 0)
+     - 0
+     - G06: +12.50, +18.69
+     - 0 (G03 to G06)
+     - 0
+     - G06: 20,406 and 194,882 with the partitions
+   * - S15 to S20
+     - both, 1.25 GHz grade
+     - sign-off of G02 to G05, each stopped once a better layout was under
+       way, or failed on the finding that the next layout answered
+       (``g02_grade_layouts.rst``)
+     - partition +29.6 (S19, G04)
+     - 0
+     - partition +10.5 (S19, G04)
+     -
+     -
+     -
+   * - R13
+     - both, releases 1.0 and 1.1
+     - CI trial and make eco from a clean checkout of 5451ce9: both
+       releases' layouts byte for byte (``r13_release_rebuild.rst``)
+     - as released
+     -
+     -
+     -
+     -
+     -
+   * - S21
+     - both, 1.25 GHz grade
+     - make signoff-1g25 from a clean checkout of 5451ce9: txs_port_1g25
+       SIGNOFF PASS; burnet_txs_1g25 SIGNOFF FAIL on ir alone, which the
+       tool row then took in; own checks pass but own IR, which failed on
+       the report's name and passed once mended
+       (``s21_grade_signoff.rst``)
+     - partition +12.8; top met (latches at 0), between flip-flops +27.2
+     - 0
+     - +12.2, +11.6
+     - 0
+     - 0 judged
+     - 30,915 and 327,613 (dies)

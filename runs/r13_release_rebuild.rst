@@ -31,3 +31,9 @@ in the working build folder.
 
 The CI trial passed 20 of 20 steps in 2,450 s with an empty HOME, and
 ``make eco`` took 339 s.
+
+The check was made again from a clean checkout of 41cec19, after the
+stage keys took the partition's views (which changes every released
+top stage's key): the CI trial passed 20 of 20 in 2,620 s, and the same
+files of all three layouts, make eco's E23 among them (377 s), were again
+equal to the released ones.
