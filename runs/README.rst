@@ -388,3 +388,15 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 30,915 and 327,613 (dies)
+   * - S22 to S24
+     - both, 1.25 GHz grade
+     - S22, the top with the ir tool row listed, killed by the machine's
+       memory; S23, txs_port_1g25 at the release bars, SIGNOFF PASS with 30
+       checks; S24, the top's main figures recorded by a partial run
+       (``s21_grade_signoff.rst``)
+     - top met (latches at 0)
+     - 0
+     - top +11.6
+     -
+     -
+     -

@@ -108,3 +108,26 @@ The own checks
        same layout: top 1.841% (VDD) and 2.122% (VSS) against 2.25%,
        partition 0.351% against 0.75%, sum 2.473% against 3%; 1,357.3 mW
        with the six partitions
+
+S23 the partition at the release bars
+-------------------------------------
+
+``signoff run signoff/txs_port_1g25.toml --release`` in the working
+repository, on the same G06 partition, after its figures were recorded:
+SIGNOFF PASS, 30 checks passed, lock and record among them (the figures
+within 2% of ``runs/signoff.csv``); antenna, rebuilt, levels and faults
+not applicable.
+
+S22 and S24 the top with the tool row listed
+--------------------------------------------
+
+S22, ``signoff run signoff/burnet_txs_1g25.toml --record`` in the working
+repository on the same G06 top, with the ``ir`` tool row listed, was
+killed by the machine's memory after its bench check (exit 137; one
+sign-off process held 15 GB beside S21's top run), so no verdict came of
+it. S24 ran the size, bench, power, slack, clocks and electrical checks
+alone with ``--record``, so that ``runs/signoff.csv`` holds the top's main
+figures: SIGNOFF PARTIAL,
+6 checks passed (size, bench, power, slack 42 of 42, clocks, electrical),
+8 figures written (power 1,357.3 mW, setup 0 ps at the latches that
+borrow, hold +11.6 ps, bench 8, 2.0 and 647.8), in 899 s.

@@ -15,6 +15,14 @@ burnet_txs,setup_slack_ns,0
 burnet_txs,synth_cells,30140
 burnet_txs,timed_endpoints,55608
 burnet_txs,wire_length_um,561034
+burnet_txs_1g25,bench_lane_interval_cycles,2
+burnet_txs_1g25,bench_loop_cycles,8
+burnet_txs_1g25,bench_port_mdeps,647.8
+burnet_txs_1g25,hold_slack_ns,0.0116
+burnet_txs_1g25,period_ns,0.8
+burnet_txs_1g25,power_mw,1357.25
+burnet_txs_1g25,setup_slack_ns,0
+burnet_txs_1g25,synth_cells,32459
 burnet_txs_eco1,bench_lane_interval_cycles,2
 burnet_txs_eco1,bench_loop_cycles,8
 burnet_txs_eco1,bench_port_mdeps,596
