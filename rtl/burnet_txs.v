@@ -144,6 +144,7 @@ module burnet_txs (
   wire [31:0]  cfg_wdata;
   wire [5:0]   return_select;
   wire         return_count;
+  wire         return_late;
   wire         return_status;
   wire         local_read;
   wire [5:0]   armed;
@@ -151,6 +152,7 @@ module burnet_txs (
   wire [191:0] return_data;
   wire [5:0]   overrun;
   wire [191:0] count;
+  wire [191:0] late_count;
   wire [5:0]   discard;
 
   txs_bridge_core u_bridge_core (
@@ -172,6 +174,7 @@ module burnet_txs (
     .cfg_wdata       (cfg_wdata),
     .return_select   (return_select),
     .return_count    (return_count),
+    .return_late     (return_late),
     .return_status   (return_status),
     .local_read      (local_read),
     .armed           (armed),
@@ -284,6 +287,7 @@ module burnet_txs (
       // copied here a cycle late and the local read is delayed with them
       reg        return_selected;
       reg        return_counter;
+      reg        return_late_count;
       reg        return_state;
       reg        return_armed;
       reg        return_local;
@@ -302,6 +306,7 @@ module burnet_txs (
 
       always @(posedge core_clk) begin
         return_counter <= return_count;
+        return_late_count <= return_late;
         return_state <= return_status;
         return_armed <= armed[k];
       end
@@ -316,6 +321,9 @@ module burnet_txs (
       always @(posedge core_clk) begin
         if (!return_selected)
           return_data_reg <= 32'd0;
+        // ECO 1, release 1.1: the late-departure count
+        else if (return_counter && return_late_count)
+          return_data_reg <= late_count[k*32 +: 32];
         else if (return_counter)
           return_data_reg <= count[k*32 +: 32];
         else if (return_state)
@@ -331,6 +339,7 @@ module burnet_txs (
       wire        link_valid;
       wire [47:0] link_data;
       wire        stage_ready;
+      wire [34:0] local_now;
 
       txs_launch_queue u_launch_queue (
         .clk         (core_clk),
@@ -344,7 +353,8 @@ module burnet_txs (
         .stage_ready (stage_ready),
         .link_valid  (link_valid),
         .link_data   (link_data),
-        .overrun     (overrun[k])
+        .overrun     (overrun[k]),
+        .local_now   (local_now)
       );
 
       // second link register
@@ -374,7 +384,9 @@ module burnet_txs (
         .dep_valid   (pin_valid[k]),
         .dep_data    (pin_data[k*48 +: 48]),
         .dep_ready   (pin_ready[k]),
-        .count       (count[k*32 +: 32])
+        .local_time  (local_now),
+        .count       (count[k*32 +: 32]),
+        .late_count  (late_count[k*32 +: 32])
       );
     end
   endgenerate

@@ -30,6 +30,8 @@ module txs_ahb_slave #(
   localparam OP_ARM       = 3'd2;
   localparam OP_STATUS    = 3'd3;
   localparam OP_COUNT     = 3'd4;
+  // ECO 1, release 1.1: PORTk_LATE at 0x114 + 0x20k
+  localparam OP_LATE      = 3'd5;
 
   localparam STATE_IDLE   = 2'd0;
   localparam STATE_ERROR  = 2'd1;
@@ -66,7 +68,8 @@ module txs_ahb_slave #(
   wire in_port_block = phase_address[15:8] == 8'h01 && phase_address[7:5] < 3'd6;
   wire [4:0] in_port_offset = phase_address[4:0];
   wire in_core = phase_address == 16'h0024
-               || (in_port_block && (in_port_offset == 5'h08 || in_port_offset == 5'h0C || in_port_offset == 5'h10));
+               || (in_port_block && (in_port_offset == 5'h08 || in_port_offset == 5'h0C || in_port_offset == 5'h10
+                                  || in_port_offset == 5'h14));
 
   // data phase
   reg [15:0] address;
@@ -84,6 +87,7 @@ module txs_ahb_slave #(
   wire       at_port_cmd = at_port_block && port_offset == 5'h08;
   wire       at_port_status = at_port_block && port_offset == 5'h0C;
   wire       at_port_count = at_port_block && port_offset == 5'h10;
+  wire       at_port_late = at_port_block && port_offset == 5'h14;
   wire       at_ctx_data = address[15:4] == 12'h001;
   wire [1:0] data_index = address[3:2];
 
@@ -112,7 +116,8 @@ module txs_ahb_slave #(
   wire start_arm = state == STATE_DECIDE && core_ready && !read_active && at_port_cmd && ahb_hwdata[0];
   wire start_status = state == STATE_DECIDE && core_ready && read_active && at_port_status;
   wire start_count = state == STATE_DECIDE && core_ready && read_active && at_port_count;
-  wire start = start_context || start_arm || start_status || start_count;
+  wire start_late = state == STATE_DECIDE && core_ready && read_active && at_port_late;
+  wire start = start_context || start_arm || start_status || start_count || start_late;
 
   always @(*) begin
     state_next = state;
@@ -199,8 +204,10 @@ module txs_ahb_slave #(
         op_reg <= OP_ARM;
       else if (start_status)
         op_reg <= OP_STATUS;
-      else
+      else if (start_count)
         op_reg <= OP_COUNT;
+      else
+        op_reg <= OP_LATE;
     end
   end
 
@@ -300,7 +307,7 @@ module txs_ahb_slave #(
           read_value = address_low;
         if (at_start_high)
           read_value = {16'd0, address_high};
-        if (at_port_status || at_port_count)
+        if (at_port_status || at_port_count || at_port_late)
           read_value = core_data;
       end
     endcase

@@ -17,6 +17,7 @@ module txs_bridge_core (
   output [31:0]  cfg_wdata,
   output [5:0]   return_select,
   output         return_count,
+  output         return_late,
   output         return_status,
   output         local_read,
   output [5:0]   armed,
@@ -30,6 +31,8 @@ module txs_bridge_core (
   localparam OP_ARM       = 3'd2;
   localparam OP_STATUS    = 3'd3;
   localparam OP_COUNT     = 3'd4;
+  // ECO 1, release 1.1: the late-departure count read
+  localparam OP_LATE      = 3'd5;
 
   localparam STATE_IDLE   = 3'd0;
   localparam STATE_DECODE = 3'd1;
@@ -92,12 +95,14 @@ module txs_bridge_core (
   // decoded request
   reg [5:0] port_select;
   reg       count_op;
+  reg       late_op;
   reg       status_op;
 
   always @(posedge clk) begin
     if (state == STATE_DECODE) begin
       port_select <= 6'd1 << port;
-      count_op <= op == OP_COUNT;
+      count_op <= op == OP_COUNT || op == OP_LATE;
+      late_op <= op == OP_LATE;
       status_op <= op == OP_STATUS;
     end
   end
@@ -316,6 +321,7 @@ module txs_bridge_core (
   assign cfg_wdata = data_reg;
   assign return_select = port_select;
   assign return_count = count_op;
+  assign return_late = late_op;
   assign return_status = status_op;
   assign local_read = local_reg;
   assign armed = armed_reg;

@@ -10,7 +10,8 @@ module txs_launch_queue (
   input         stage_ready,
   output        link_valid,
   output [47:0] link_data,
-  output        overrun
+  output        overrun,
+  output [34:0] local_now
 );
 
   // time compares, registered as 12-bit pieces and joined in the next cycle, so that no carry
@@ -399,5 +400,8 @@ module txs_launch_queue (
   end
 
   assign overrun = overrun_reg;
+
+  // ECO 1, release 1.1: the local time, for the late-departure count
+  assign local_now = local_time[34:0];
 
 endmodule

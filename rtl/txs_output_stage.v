@@ -9,7 +9,9 @@ module txs_output_stage (
   output        dep_valid,
   output [47:0] dep_data,
   input         dep_ready,
-  output [31:0] count
+  input  [34:0] local_time,
+  output [31:0] count,
+  output [31:0] late_count
 );
 
   // pin register and the buffer behind it
@@ -140,5 +142,68 @@ module txs_output_stage (
   end
 
   assign count = transfers;
+
+  // late departures (ECO 1, release 1.1)
+  // A transfer is judged in the next cycle, when the launch queue's local
+  // time runs five ahead of the transfer's timebase, so five is added to the
+  // word's time. Its time is taken as the value nearest that timebase, so a
+  // word is late by 1 to 2^34 - 1 ticks when the difference is below 2^34.
+  // The difference is taken in three parts, the upper two with and without
+  // a borrow in, and the parts are joined a cycle later.
+  reg [34:0] transfer_time;
+  reg        judged;
+  reg        low_zero;
+  reg        low_borrow;
+  reg [1:0]  middle_zero;
+  reg [1:0]  middle_borrow;
+  reg [1:0]  high_zero;
+  reg [1:0]  high_sign;
+  reg        late;
+  reg [31:0] late_transfers;
+
+  always @(posedge clk) begin
+    transfer_time <= pin_data[36:2] + 35'd5;
+  end
+
+  // with a borrow in, a - b - 1 is a + ~b
+  wire [12:0] low_difference = {1'b0, local_time[11:0]} - {1'b0, transfer_time[11:0]};
+  wire [12:0] middle_plain = {1'b0, local_time[23:12]} - {1'b0, transfer_time[23:12]};
+  wire [12:0] middle_borrowed = {1'b0, local_time[23:12]} + {1'b1, ~transfer_time[23:12]};
+  wire [10:0] high_plain = local_time[34:24] - transfer_time[34:24];
+  wire [10:0] high_borrowed = local_time[34:24] + ~transfer_time[34:24];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      judged <= 1'b0;
+    else
+      judged <= transfer;
+  end
+
+  always @(posedge clk) begin
+    low_zero <= low_difference[11:0] == 12'd0;
+    low_borrow <= low_difference[12];
+    middle_zero <= {middle_borrowed[11:0] == 12'd0, middle_plain[11:0] == 12'd0};
+    middle_borrow <= {middle_borrowed[12], middle_plain[12]};
+    high_zero <= {high_borrowed == 11'd0, high_plain == 11'd0};
+    high_sign <= {high_borrowed[10], high_plain[10]};
+  end
+
+  wire high_borrow = middle_borrow[low_borrow];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      late <= 1'b0;
+    else
+      late <= judged && !(low_zero && middle_zero[low_borrow] && high_zero[high_borrow]) && !high_sign[high_borrow];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      late_transfers <= 32'd0;
+    else
+      late_transfers <= late_transfers + {31'd0, late};
+  end
+
+  assign late_count = late_transfers;
 
 endmodule

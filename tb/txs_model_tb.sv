@@ -261,6 +261,40 @@ module txs_model_tb;
         feed(tracker, "enable after its stream's arming pop surely issued (must be refused)", words, 0, 0);
     end
 
+    // late rule, and a count that arming keeps and core_rst_n clears
+    begin
+      longint times [8] = '{1000, 1000, 1000, 64'h8_0000_0002, 64'hFFFF_FFFF_FFFE, 1000, 1000, 1000};
+      longint bases [8] = '{1000, 1001, 999, 64'h8_0000_0000, 64'h1_0000_0000_0001, 1000 + 64'h3_FFFF_FFFF,
+                            1000 + 64'h4_0000_0000, 1000 + 64'h2_0000_0064};
+      bit     late [8] = '{0, 1, 0, 0, 1, 1, 0, 1};
+      foreach (times[index])
+        if (departure_late(times[index][34:0], bases[index]) != late[index]) begin
+          $display("MODEL CHECK FAILED: time 0x%0h at timebase 0x%0h judged %0s", times[index], bases[index],
+                   late[index] ? string'("on time") : string'("late"));
+          errors++;
+        end
+      tracker = new(0, 2);
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 1000, 1, 0)), 1000, 0, 999);
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 1000, 1, 0)), 1003, 0, 1002);
+      tracker.arm_end(35'd5000, 2000, 0);
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 1008, 1, 0)), 2100, 0, 2099);
+      $display("late count %0d after one word on time and two late across ARM", tracker.late_transfers);
+      if (tracker.late_transfers != 2)
+        errors++;
+
+      // load cycles, judged against the replaced timebase
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 2200, 1, 0)), 1200, 1, 2204);
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 2300, 1, 0)), 9000, 1, 2298);
+      tracker.transfer_taken(departure_word(make_departure(0, 1, 2400, 1, 0)), 2401, 1, 2399);
+      $display("late count %0d after three words in load cycles, one late against the replaced timebase",
+               tracker.late_transfers);
+      if (tracker.late_transfers != 3)
+        errors++;
+      tracker.core_reset();
+      if (tracker.late_transfers != 0)
+        errors++;
+    end
+
     // refused gaps
     settings = make_context(4, 1, 100, 0, 1);
     $display("gap 4 enabled allowed %0d, gap 4 disabled allowed %0d, gap 8 enabled allowed %0d",
