@@ -338,7 +338,8 @@ module burnet_txs (
       // launch queue
       wire        link_valid;
       wire [47:0] link_data;
-      wire        stage_ready;
+      wire        stage_credit;
+      wire        stage_held;
       wire [34:0] local_now;
 
       txs_launch_queue u_launch_queue (
@@ -349,8 +350,9 @@ module burnet_txs (
         .discard     (discard[k]),
         .port_valid  (part_dep_valid[k]),
         .port_data   (part_dep_data[k*48 +: 48]),
-        .port_ready  (part_dep_ready[k]),
-        .stage_ready (stage_ready),
+        .port_credit  (part_dep_ready[k]),
+        .stage_credit (stage_credit),
+        .stage_held   (stage_held),
         .link_valid  (link_valid),
         .link_data   (link_data),
         .overrun     (overrun[k]),
@@ -380,7 +382,8 @@ module burnet_txs (
         .discard     (discard[k]),
         .in_valid    (channel_valid),
         .in_data     (channel_data),
-        .stage_ready (stage_ready),
+        .stage_credit (stage_credit),
+        .stage_held   (stage_held),
         .dep_valid   (pin_valid[k]),
         .dep_data    (pin_data[k*48 +: 48]),
         .dep_ready   (pin_ready[k]),

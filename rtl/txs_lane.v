@@ -17,7 +17,9 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   output out_valid,
   output [45:0] out_word,
   input out_take,
-  output dry
+  output hold,
+  output reg floor_valid,
+  output reg [43:0] floor
 );
 
   localparam [33:0] ISSUE_WINDOW = 34'd32;
@@ -34,6 +36,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire active_in_flight;
   wire bound_valid;
   wire [43:0] bound;
+  wire flight_floor_valid;
+  wire [43:0] flight_floor;
   wire depart_push;
   wire [45:0] depart_word;
   wire reinsert_valid;
@@ -167,20 +171,55 @@ module txs_lane #(parameter LANE_INDEX = 0) (
 
   assign withhold = access_wait[3];
 
-  // dry
-  reg dry_state;
+  // floor for the port merge
+  // the earliest (time, stream) that the lane can still bring out while its
+  // output queue is empty, from the due candidate and the operations in flight.
+  // Every term only rises while the lane runs, so a floor two cycles old is
+  // still a bound, and the merge takes an earlier head of another lane
+  // instead of waiting for this lane.
+  wire running = (arm_state == RUNNING) & ~clear_running & ~arm & ~candidate_pending;
+  reg candidate_term;
+  reg [43:0] candidate_key;
+  reg flight_term;
+  reg [43:0] flight_key;
+  reg [1:0] stopped;
+  wire flight_first;
 
-  // an active stream in flight also keeps the lane from being dry, because its
-  // next key may come back due ahead of a departure queued in the other lane
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_term <= 1'b0;
+      flight_term <= 1'b0;
+      stopped <= 2'b11;
+    end else begin
+      candidate_term <= candidate_active & candidate_due;
+      flight_term <= flight_floor_valid;
+      stopped <= {stopped[0], ~running};
+    end
+  end
+
+  always @(posedge clk) begin
+    candidate_key <= candidate[43:0];
+    flight_key <= flight_floor;
+  end
+
+  heap_key_less u_flight_candidate (
+    .a({2'b01, flight_key}),
+    .b({2'b01, candidate_key}),
+    .less(flight_first)
+  );
 
   always @(posedge clk) begin
     if (!rst_n)
-      dry_state <= 1'b1;
+      floor_valid <= 1'b0;
     else
-      dry_state <= (arm_state == RUNNING) & ~arm & ~active_in_flight & ~due_rule;
+      floor_valid <= candidate_term | flight_term;
   end
 
-  assign dry = dry_state;
+  always @(posedge clk) begin
+    floor <= flight_term & (~candidate_term | flight_first) ? flight_key : candidate_key;
+  end
+
+  assign hold = ~running | (|stopped);
 
   txs_lane_heap u_heap (
     .clk(clk),
@@ -229,6 +268,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .active_in_flight(active_in_flight),
     .bound_valid(bound_valid),
     .bound(bound),
+    .flight_floor_valid(flight_floor_valid),
+    .flight_floor(flight_floor),
     .depart_push(depart_push),
     .depart_word(depart_word),
     .reinsert_valid(reinsert_valid),

@@ -20,6 +20,8 @@ module txs_lane_context (
   output active_in_flight,
   output reg bound_valid,
   output reg [43:0] bound,
+  output flight_floor_valid,
+  output [43:0] flight_floor,
   output depart_push,
   output [45:0] depart_word,
   output reinsert_valid,
@@ -275,6 +277,36 @@ module txs_lane_context (
     bound_valid <= oldest_next | oldest_read | oldest_popped;
     bound <= {oldest_bound, oldest_stream};
   end
+
+  // earliest key that the operations in flight can still bring out: the
+  // departure of the oldest pop whose word is not yet queued, and the next
+  // keys already computed, each exact
+  wire popped_term = |pop_age[2:1] & popped_active;
+  wire read_term = |pop_age[4:3] & read_active;
+  wire next_term = |pop_age[6:5] & next_active & (next_key[45:44] == 2'b01);
+  wire returning_term = pop_age[7] & returning_active & (returning_key[45:44] == 2'b01);
+  wire departure_term = read_term | popped_term;
+  wire [43:0] departure_key = read_term ? read_key : popped_key;
+  wire returning_first;
+  wire next_first;
+
+  heap_key_less u_returning_next (
+    .a({2'b01, returning_key[43:0]}),
+    .b({2'b01, next_key[43:0]}),
+    .less(returning_first)
+  );
+
+  wire key_term = next_term | returning_term;
+  wire [43:0] later_key = returning_term & (~next_term | returning_first) ? returning_key[43:0] : next_key[43:0];
+
+  heap_key_less u_next_departure (
+    .a({2'b01, later_key}),
+    .b({2'b01, departure_key}),
+    .less(next_first)
+  );
+
+  assign flight_floor_valid = departure_term | key_term;
+  assign flight_floor = key_term & (~departure_term | next_first) ? later_key : departure_key;
 
   assign departures_in_flight = {1'b0, pop_age[2] & popped_active} + {1'b0, pop_age[4] & read_active};
   wire popped_in_flight = |pop_age[2:1] & popped_active;

@@ -6,8 +6,9 @@ module txs_launch_queue (
   input         discard,
   input         port_valid,
   input  [47:0] port_data,
-  output        port_ready,
-  input         stage_ready,
+  output        port_credit,
+  input         stage_credit,
+  input         stage_held,
   output        link_valid,
   output [47:0] link_data,
   output        overrun,
@@ -150,12 +151,12 @@ module txs_launch_queue (
   reg [4:0]  count;
   reg [60:0] head;
   reg [60:0] second;
-  reg        ready_from_stage;
+  reg  [2:0] stage_credits;
 
   wire head_due;
   wire write = write_valid && !discard_local;
   wire head_valid = count != 5'd0;
-  wire release_head = head_valid && head_due && ready_from_stage && !discard_local;
+  wire release_head = head_valid && head_due && (stage_credits != 3'd0) && !discard_local;
 
   wire [16*61-1:0] entries;
 
@@ -262,37 +263,48 @@ module txs_launch_queue (
 
   assign head_due = due_from_second ? second_due : due_from_write ? write_due_kept : head_stays_due;
 
-  // credit to the partition
-  // a word reaches the input register four cycles after the ready that let it out and the
-  // write register a cycle later, so the ready stays high only while the queue has room for
-  // the words in both registers and every word that the last four readies let in
-  reg       ready_reg;
-  reg       ready_pipe;
-  reg [1:0] ready_history;
-
-  wire [4:0] committed = count + {4'd0, write_valid} + {4'd0, in_valid} + {4'd0, ready_reg}
-                       + {4'd0, ready_pipe} + {4'd0, ready_history[0]} + {4'd0, ready_history[1]};
+  // entries returned to the partition
+  // the partition counts the queue's free entries and takes one back for
+  // each pulse, so a word is sent only into an entry that is free
+  reg credit_reg;
+  reg credit_pipe;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ready_reg <= 1'b0;
-      ready_pipe <= 1'b0;
-      ready_history <= 2'd0;
+      credit_reg <= 1'b0;
+      credit_pipe <= 1'b0;
     end else begin
-      ready_reg <= (committed <= 5'd15);
-      ready_pipe <= ready_reg;
-      ready_history <= {ready_history[0], ready_pipe};
+      credit_reg <= release_head;
+      credit_pipe <= credit_reg;
     end
   end
 
-  assign port_ready = ready_pipe;
+  assign port_credit = credit_pipe;
 
-  // ready from the output stage, one register on the way
+  // places free in the output stage
+  // the stage holds six words, its pin register and five slots, and returns
+  // a place with each transfer at the pins. An arming discard empties it but
+  // for a word held at the pins, whose transfer is still to come.
+  reg stage_credit_back;
+  reg stage_held_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_credit_back <= 1'b0;
+      stage_held_seen <= 1'b0;
+    end else begin
+      stage_credit_back <= stage_credit;
+      stage_held_seen <= stage_held;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n)
-      ready_from_stage <= 1'b0;
+      stage_credits <= 3'd6;
+    else if (discard_local)
+      stage_credits <= 3'd6 - {2'd0, stage_held_seen};
     else
-      ready_from_stage <= stage_ready;
+      stage_credits <= stage_credits + {2'd0, stage_credit_back} - {2'd0, release_head};
   end
 
   // first link register to the output stage

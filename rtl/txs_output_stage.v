@@ -5,7 +5,8 @@ module txs_output_stage (
   input         discard,
   input         in_valid,
   input  [47:0] in_data,
-  output        stage_ready,
+  output        stage_credit,
+  output        stage_held,
   output        dep_valid,
   output [47:0] dep_data,
   input         dep_ready,
@@ -15,9 +16,9 @@ module txs_output_stage (
 );
 
   // pin register and the buffer behind it
-  // a ready decided here reaches the launch queue through one register and the word that it
-  // lets out comes back through two link registers, so three readies are in flight. The pin
-  // word, the arriving word and those three need five slots to move one word every cycle.
+  // the launch queue sends a word only into a free place and gets the place back with the
+  // word's transfer, which takes six cycles round the loop, so the pin register and five
+  // slots move one word every cycle.
   reg        pin_valid;
   reg [47:0] pin_data;
   wire [5*48-1:0] buffer;
@@ -25,8 +26,6 @@ module txs_output_stage (
   reg [2:0]  read_pointer;
   reg [2:0]  held;
   reg        flush;
-  reg        ready_reg;
-  reg [1:0]  ready_history;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -105,21 +104,6 @@ module txs_output_stage (
       held <= held + {2'd0, push} - {2'd0, pop};
   end
 
-  // ready to the launch queue
-  wire [3:0] committed = {1'b0, held} + {3'd0, pin_valid} + {3'd0, in_valid} + {3'd0, ready_reg}
-                       + {3'd0, ready_history[0]} + {3'd0, ready_history[1]};
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      ready_reg <= 1'b0;
-      ready_history <= 2'd0;
-    end else begin
-      ready_reg <= (committed <= 4'd5);
-      ready_history <= {ready_history[0], ready_reg};
-    end
-  end
-
-  assign stage_ready = ready_reg;
   assign dep_valid = pin_valid;
   assign dep_data = pin_data;
 
@@ -142,8 +126,10 @@ module txs_output_stage (
   end
 
   assign count = transfers;
+  assign stage_credit = transfer;
+  assign stage_held = pin_valid;
 
-  // late departures (ECO 1, release 1.1)
+  // late departures
   // A transfer is judged in the next cycle, when the launch queue's local
   // time runs five ahead of the transfer's timebase, so five is added to the
   // word's time. Its time is taken as the value nearest that timebase, so a

@@ -81,7 +81,9 @@ module txs_port #(
   wire [LANES-1:0]     out_valid;
   wire [LANES*46-1:0]  out_word;
   wire [LANES-1:0]     out_take;
-  wire [LANES-1:0]     lane_dry;
+  wire [LANES-1:0]     lane_hold;
+  wire [LANES-1:0]     lane_floor_valid;
+  wire [LANES*44-1:0]  lane_floor;
   wire                 arm;
   wire [34:0]          start_time;
 
@@ -110,7 +112,9 @@ module txs_port #(
         .out_valid   (out_valid[i]),
         .out_word    (out_word[i*46 +: 46]),
         .out_take    (out_take[i]),
-        .dry         (lane_dry[i])
+        .hold        (lane_hold[i]),
+        .floor_valid (lane_floor_valid[i]),
+        .floor       (lane_floor[i*44 +: 44])
       );
     end
   endgenerate
@@ -144,21 +148,37 @@ module txs_port #(
   wire                  merge_valid;
   wire [45+LANE_BITS:0] merge_word;
 
+  // entries free in the launch queue
+  // the launch queue returns one entry a pulse on dep_ready as it releases a word. After
+  // arming the queue is empty, and a pulse from before the arm finds the count full.
+  reg  [4:0] credits;
+  wire       advance = credits != 5'd0;
+  wire       launch = merge_valid && advance;
+  wire       returned = ready_reg && credits != 5'd16;
+
+  always @(posedge core_clk) begin
+    if (!reset_n || arm)
+      credits <= 5'd16;
+    else
+      credits <= credits + {4'd0, returned} - {4'd0, launch};
+  end
+
   txs_port_merge #(.LANES(LANES), .LANE_BITS(LANE_BITS)) u_merge (
-    .clk         (core_clk),
-    .rst_n       (reset_n),
-    .flush       (arm),
-    .lane_valid  (out_valid),
-    .lane_word   (out_word),
-    .lane_dry    (lane_dry),
-    .lane_take   (out_take),
-    .advance     (ready_reg),
-    .merge_valid (merge_valid),
-    .merge_word  (merge_word)
+    .clk              (core_clk),
+    .rst_n            (reset_n),
+    .flush            (arm),
+    .lane_valid       (out_valid),
+    .lane_word        (out_word),
+    .lane_hold        (lane_hold),
+    .lane_floor_valid (lane_floor_valid),
+    .lane_floor       (lane_floor),
+    .lane_take        (out_take),
+    .advance          (advance),
+    .merge_valid      (merge_valid),
+    .merge_word       (merge_word)
   );
 
   // output boundary registers
-  // a word is launched only if dep_ready was high at the previous edge, so every valid cycle is a transfer
   reg                  launch_valid;
   reg [45+LANE_BITS:0] launch_word;
 
@@ -166,11 +186,11 @@ module txs_port #(
     if (!reset_n || arm)
       launch_valid <= 1'b0;
     else
-      launch_valid <= merge_valid && ready_reg;
+      launch_valid <= launch;
   end
 
   always @(posedge core_clk) begin
-    if (merge_valid && ready_reg)
+    if (launch)
       launch_word <= merge_word;
   end
 

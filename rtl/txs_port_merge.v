@@ -7,7 +7,9 @@ module txs_port_merge #(
   input                   flush,
   input  [LANES-1:0]      lane_valid,
   input  [LANES*46-1:0]   lane_word,
-  input  [LANES-1:0]      lane_dry,
+  input  [LANES-1:0]      lane_hold,
+  input  [LANES-1:0]      lane_floor_valid,
+  input  [LANES*44-1:0]   lane_floor,
   output [LANES-1:0]      lane_take,
   input                   advance,
   output                  merge_valid,
@@ -59,10 +61,31 @@ module txs_port_merge #(
     end
   endgenerate
 
-  // a lane that is not dry and has nothing queued may still produce the earliest departure
-  wire stall = |(~lane_valid & ~lane_dry);
+  // heads against the floors of the lanes with empty queues
+  // head_clear[i] is set when lane i's head comes before every departure that
+  // a lane with an empty queue can still bring out, ties going to the lower lane
+  wire [LANES-1:0] head_clear;
+
+  generate
+    for (i = 0; i < LANES; i = i + 1) begin : g_clear
+      wire [LANES-1:0] clear_of;
+      for (j = 0; j < LANES; j = j + 1) begin : g_floor
+        if (j == i) begin : g_self
+          assign clear_of[j] = 1'b1;
+        end else begin : g_other
+          wire [43:0] head_key = {lane_word[i*46+36 -: 35], lane_word[i*46+45 -: 9]};
+          wire [43:0] distance = lane_floor[j*44 +: 44] - head_key;
+          wire ahead = j > i ? !distance[43] : !distance[43] && (|distance);
+          assign clear_of[j] = lane_valid[j] || !lane_floor_valid[j] || ahead;
+        end
+      end
+      assign head_clear[i] = &clear_of;
+    end
+  endgenerate
+
+  wire stall = |(~lane_valid & lane_hold);
   wire room = !held_valid || advance;
-  wire take = !flush && !stall && room && (|lane_valid);
+  wire take = !flush && !stall && room && (|(winner & head_clear));
 
   assign lane_take = winner & {LANES{take}};
 
