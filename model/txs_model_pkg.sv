@@ -8,7 +8,7 @@ package txs_model_pkg;
   localparam longint TIME_SPAN = 64'sh8_0000_0000;
   localparam longint OVERRUN_LATENESS = 64'sh2_0000_0000;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
-  localparam int MAX_WORLDS = 64;
+  localparam int MAX_WORLDS = 256;
   localparam int WATCH_SLOTS = 4;
   localparam int CORE_WAIT_LIMIT = 200;
   localparam longint ARM_LIMIT_CYCLES = 1400;
