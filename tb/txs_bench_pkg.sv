@@ -21,6 +21,7 @@ package txs_bench_pkg;
   localparam int READY_RANDOM = 0;
   localparam int READY_ALWAYS = 1;
   localparam int READY_NEVER = 2;
+  localparam int READY_STALL = 3;
   localparam longint ARM_LEAST_CYCLES = 1000;
   localparam longint ISSUE_INTERVAL = 2;
   localparam longint LOOP_CYCLES = 8;
@@ -192,6 +193,20 @@ package txs_bench_pkg;
     int      late_cycles [longint];
     string   first_late = "";
 
+    // exact departure timing of one port
+    int      timing_port = -1;
+    longint  timing_origin = 0;
+    string   timing_origin_name = "";
+    longint  timing_last = 0;
+    longint  timing_free = 0;
+    logic [47:0] timing_word [$];
+    longint  timing_due [$];
+    longint  timing_expected [$];
+    longint  timing_seen [$];
+    longint  timing_taken [$];
+    longint  stall_from [PORTS];
+    longint  stall_until [PORTS];
+
     function new(virtual txs_bench_if vif);
       this.vif = vif;
       for (int port = 0; port < PORTS; port++) begin
@@ -214,6 +229,8 @@ package txs_bench_pkg;
         exact_words[port] = 0;
         released_cycle[port] = 0;
         flagged[port] = 0;
+        stall_from[port] = 0;
+        stall_until[port] = 0;
         pops_from(port, 0);
         for (int lane = 0; lane < MAX_LANES; lane++)
           access_open[port][lane] = 0;
@@ -379,6 +396,8 @@ package txs_bench_pkg;
       if (!timed)
         return;
       settle_flag(port, matched);
+      if (port == timing_port)
+        judge_timing(word, matched);
       late = now - matched.due;
       if (departure_trace)
         $display("dep%0d cycle %0d timebase 0x%0h: %s late %0d", port, cycle, now, word_text(word), late);
@@ -402,6 +421,124 @@ package txs_bench_pkg;
         end else if (cycle > due_cycle && cycle > free_cycle[port] + RELEASE_LATENCY)
           fail($sformatf("port %0d: %s presented %0d cycles after the output was free", port,
                          word_text(word), cycle - free_cycle[port]));
+      end
+    endfunction
+
+    // A word due at T is presented first at T, or in the cycle after the transfer that frees the output
+    // if that comes later. The tests that judge a port arrange for every word to reach the launch queue
+    // in time.
+    function void judge_timing(logic [47:0] word, departure_t matched);
+      longint expected = (matched.due > timing_free) ? matched.due : timing_free;
+      if (matched.due > timing_last)
+        return;
+      timing_word.push_back(word);
+      timing_due.push_back(matched.due);
+      timing_expected.push_back(expected);
+      timing_seen.push_back(now);
+      timing_taken.push_back(-1);
+      if (now > expected)
+        fail($sformatf("port %0d: word presented %0d cycles after the cycle that the rule gives, %s due %s at %s, expected at %s",
+                       timing_port, now - expected, word_text(word), timing_text(matched.due), timing_text(now),
+                       timing_text(expected)));
+      else if (now < expected)
+        fail($sformatf("port %0d: word presented %0d cycles before the cycle that the rule gives, %s due %s at %s, expected at %s",
+                       timing_port, expected - now, word_text(word), timing_text(matched.due), timing_text(now),
+                       timing_text(expected)));
+    endfunction
+
+    function void timing_transfer();
+      int last = timing_taken.size() - 1;
+      timing_free = now + 1;
+      if (last >= 0 && timing_taken[last] < 0)
+        timing_taken[last] = now;
+    endfunction
+
+    function string timing_text(longint value);
+      if (value < timing_origin)
+        return $sformatf("%s - %0d", timing_origin_name, timing_origin - value);
+      return $sformatf("%s + %0d", timing_origin_name, value - timing_origin);
+    endfunction
+
+    function void start_timing(int port, longint origin, string origin_name, longint last);
+      timing_port = port;
+      timing_origin = origin;
+      timing_origin_name = origin_name;
+      timing_last = last;
+      timing_free = 0;
+      timing_word.delete();
+      timing_due.delete();
+      timing_expected.delete();
+      timing_seen.delete();
+      timing_taken.delete();
+    endfunction
+
+    function void close_timing(bit all_on_time = 0);
+      int     port = timing_port;
+      int     lane;
+      int     stream;
+      longint due;
+      int     after_time = 0;
+      int     off_rule = 0;
+      int     first_after = -1;
+      longint worst = 0;
+      int     by_ticks [longint];
+      string  text = "";
+      timing_port = -1;
+      if (!port_lost[port] && trackers[port].next_departure(lane, stream, due) && due <= timing_last)
+        fail($sformatf("port %0d: lane %0d stream %0d due %s not presented by %s", port, lane, stream,
+                       timing_text(due), timing_text(now)));
+
+      // lateness against time and rule
+      foreach (timing_due[index]) begin
+        longint late = timing_seen[index] - timing_due[index];
+        if (timing_seen[index] != timing_expected[index])
+          off_rule++;
+        if (late <= 0)
+          continue;
+        after_time++;
+        if (first_after < 0)
+          first_after = index;
+        if (late > worst)
+          worst = late;
+        if (by_ticks.exists(late))
+          by_ticks[late]++;
+        else
+          by_ticks[late] = 1;
+      end
+      $display("timing: port %0d: %0d words due up to %s, %0d presented after their time (at most %0d ticks), %0d not in the cycle that the rule gives",
+               port, timing_due.size(), timing_text(timing_last), after_time, worst, off_rule);
+      if (all_on_time && after_time > 0)
+        fail($sformatf("port %0d: %0d of %0d words due up to %s presented after their time with the output never held",
+                       port, after_time, timing_due.size(), timing_text(timing_last)));
+      if (first_after >= 0) begin
+        foreach (by_ticks[late])
+          text = {text, $sformatf(" %0d x %0d", by_ticks[late], late)};
+        $display("timing: first after its time %s due %s, presented at %s", word_text(timing_word[first_after]),
+                 timing_text(timing_due[first_after]), timing_text(timing_seen[first_after]));
+        $display("timing: words after their time, by ticks:%s", text);
+      end
+
+      // per word, or per span
+      if (timing_due.size() <= 16)
+        foreach (timing_due[index]) begin
+          string taken = "none";
+          if (timing_taken[index] >= 0)
+            taken = timing_text(timing_taken[index]);
+          $display("timing: due %s %s: the rule gives %s, presented at %s, taken at %s",
+                   timing_text(timing_due[index]), word_text(timing_word[index]),
+                   timing_text(timing_expected[index]), timing_text(timing_seen[index]), taken);
+        end
+      else begin
+        text = "";
+        for (longint span = timing_origin; span <= timing_last; span += 1000) begin
+          longint span_worst = 0;
+          foreach (timing_due[index])
+            if (timing_due[index] >= span && timing_due[index] < span + 1000 &&
+                timing_seen[index] - timing_due[index] > span_worst)
+              span_worst = timing_seen[index] - timing_due[index];
+          text = {text, $sformatf(" %0d", span_worst)};
+        end
+        $display("timing: most ticks after the time, by 1000 ticks from %s:%s", timing_origin_name, text);
       end
     endfunction
 
@@ -485,6 +622,8 @@ package txs_bench_pkg;
       end
       if (valid && ready) begin
         transfers[port]++;
+        if (port == timing_port)
+          timing_transfer();
         // The first departure after core_rst_n places the timebase, which the test corrects a few cycles later.
         if (find_timebase_offset && timebase_offset_found)
           trackers[port].transfer_taken(word, seen + timebase_offset, timed && load_cycle,
@@ -582,6 +721,7 @@ package txs_bench_pkg;
         case (ready_mode[port])
           READY_ALWAYS: vif.dep_ready[port] = 1;
           READY_NEVER: vif.dep_ready[port] = 0;
+          READY_STALL: vif.dep_ready[port] = (now < stall_from[port] || now >= stall_until[port]);
           default: begin
             if (ready_low_left[port] > 0) begin
               vif.dep_ready[port] = 0;
@@ -2746,6 +2886,71 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // A light stream in lane 2 beside busy streams in lane 1, with dep_ready held at 1. Every stream
+    // leaves once in each frame gap, so no stream is backlogged and every word must leave at its time.
+    task test_busy_lane();
+      int     busy_streams = 3;
+      int     busy_gap = 8;
+      longint start;
+      void'($value$plusargs("busy_streams=%d", busy_streams));
+      void'($value$plusargs("busy_gap=%d", busy_gap));
+      start_up(64'h0000_0001_2000_0000 + longint'(seed) * 64'h100);
+      if (lanes < 3)
+        fail($sformatf("test error: busy_lane needs three lanes, CONFIG gives %0d", lanes));
+      for (int index = 0; index < busy_streams; index++)
+        context_write(0, 1, 100 + index, make_context(busy_gap, 16'hFFFF, 9 + 2 * index, 0, 1));
+      context_write(0, 2, 9, make_context(50, 16'hFFFF, 12, 0, 1));
+      ready_mode[0] = READY_ALWAYS;
+
+      // Arm twice, the second start an odd number of ticks after the first, so that the departures meet
+      // the lanes' issue phases both ways round. No register access falls within either judged span.
+      for (int round = 0; round < 2; round++) begin
+        longint previous = start;
+        start = now + 2000;
+        if (round == 1 && (start - previous) % 2 == 0)
+          start++;
+        arm_port(0, start, 0);
+        if (round == 0)
+          start_timing(0, start, "S", start + 12000);
+        else
+          start_timing(0, start, "S'", start + 12000);
+        wait_until(start + 12200);
+        close_timing(1);
+      end
+      final_checks();
+    endtask
+
+    // Ten single departures due from c0 on, with dep_ready low at the edges that end c0 and, with
+    // +stall_cycles=2, c0 + 1. The times of one lane lie at least four ticks apart, so each stream is
+    // popped as soon as it is due and reaches the launch queue well before its time.
+    task test_ready_stall();
+      int     stall_cycles = 1;
+      longint offsets [10] = '{0, 1, 2, 4, 6, 9, 13, 20, 30, 45};
+      longint start;
+      longint first;
+      void'($value$plusargs("stall_cycles=%d", stall_cycles));
+      start_up(64'h0000_0001_3000_0000 + longint'(seed) * 64'h100);
+      foreach (offsets[index])
+        context_write(0, index % lanes, 20 + index, make_context(8, 1, 200 + offsets[index], 1, 1));
+
+      // no access after arming
+      start = now + 2000;
+      first = start + 200;
+      stall_from[0] = first;
+      stall_until[0] = first + stall_cycles;
+      ready_mode[0] = READY_STALL;
+      arm_port(0, start, 0);
+      start_timing(0, first, "c0", first + offsets[9]);
+      wait_until(first + offsets[9] + 200);
+      if (timing_due.size() != 10)
+        fail($sformatf("port 0: %0d of the ten words presented by %s", timing_due.size(), timing_text(now)));
+      else if (timing_taken[0] != first + stall_cycles)
+        fail($sformatf("port 0: the word due at c0 taken at %s, expected at %s", timing_text(timing_taken[0]),
+                       timing_text(first + stall_cycles)));
+      close_timing();
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -2828,6 +3033,8 @@ package txs_bench_pkg;
         "sweep_fabric": test_sweep("fabric");
         "sweep_both": test_sweep("both");
         "random": test_random();
+        "busy_lane": test_busy_lane();
+        "ready_stall": test_ready_stall();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       for (int port = 0; port < PORTS; port++) begin
