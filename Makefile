@@ -13,8 +13,8 @@ rtl_files = $(shell python3 flow/rtl_files.py $(DESIGN_JSON) $(1))
 FILES_$(PARTITION) := $(call rtl_files,$(PARTITION))
 FILES_$(TOP) := $(call rtl_files)
 
-# the grade: empty for releases 1.0 and 1.1 at 869.5 ps, 1g25 for the
-# 1.25 GHz grade, whose settings and constraints differ (flow/grade_1g25.mk)
+# the grade: empty for the layouts at 869.5 ps, 1g25 for the 1.25 GHz
+# grade, whose settings and constraints differ (flow/grade_1g25.mk)
 GRADE ?=
 # each level's constraints, and the files that they source
 sdc_of = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
@@ -272,5 +272,15 @@ include flow/timing_reports.mk
 include flow/handoff.mk
 include flow/ir.mk
 include tools/equiv.mk
-include flow/eco.mk
+ifneq ($(GRADE),)
 include flow/eco_checks.mk
+endif
+
+# the 1.25 GHz grade: both levels built, signed off and checked, and its
+# views for chip integration, in the grade's build folder
+.PHONY: signoff-1g25 handoff-1g25
+signoff-1g25:
+	bash scripts/signoff.sh 1g25
+
+handoff-1g25:
+	$(MAKE) GRADE=1g25 BUILD=$(BUILD)/1g25 RELEASE_BUILD=$(BUILD) THREADS=$(THREADS) handoff

@@ -27,6 +27,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* DLL
 
 # floorplan
 PARTITION_UTILIZATION = 0.62
+# release 1.0's partition outline, its core width the die less the margin,
+# which every later layout keeps
+PARTITION_CORE_WIDTH = 163.782
 PARTITION_STRIP = 15
 # partition pins, all on the north edge, west to east
 PARTITION_PIN_ORDER = cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata core_rst_n scan_en test_mode scan_in \
@@ -78,3 +81,14 @@ CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # the srams come as abstracts only
 GDS_ALLOW_EMPTY = fakeram.*
+
+# the top's output stages: the late-departure count's registers stay out of
+# the fences under the partitions, which global routing could not cross
+# with them in (run G02)
+OUTPUT_STAGE_FREE = u_output_stage\.(transfer_time|late_transfers|late|judged|low_borrow|low_zero|middle_borrow|middle_zero|high_sign|high_zero)\y
+
+# the top's pins where release 1.0 has them, from a committed table: the
+# output-stage fences follow the logic in them, and the departure pins over
+# them would move with the fences (run G04)
+PIN_PLACES = flow/pins/$(TOP)_1.0.tsv
+PIN_PLACES_$(TOP) = $(PIN_PLACES)

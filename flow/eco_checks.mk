@@ -1,11 +1,7 @@
-# the project's own checks on the ECO 1 layout
-# Included after flow/eco.mk, whose ECO_BUILD and ECO_TREE name the layout
-# and the patched sources. ECO_LAYOUT, ECO_CHECKS and ECO_DESIGN can point
-# the checks at another top, such as release 1.0's, as a stand-in.
+# the project's own checks on a top and its partition in another build
+# folder, first written for ECO 1's layout and now pointed at the grade's
+# by ECO_LAYOUT, ECO_CHECKS and ECO_DESIGN (flow/grade_1g25.mk)
 
-ECO_LAYOUT ?= $(ECO_BUILD)
-ECO_CHECKS ?= $(ECO_BUILD)
-ECO_DESIGN ?= $(ECO_TREE)/design.json
 ECO_VIEW = $(ECO_CHECKS)/view
 
 # The layouts are named by absolute path, which no layout rule matches, so a

@@ -1,5 +1,5 @@
-# The 1.25 GHz grade (release 1.2): the flow's settings where they differ
-# from releases 1.0 and 1.1. Make includes this file for GRADE=1g25, which
+# The 1.25 GHz grade: the flow's settings where they differ from the
+# 1.15 GHz layouts. Make includes this file for GRADE=1g25, which
 # the grade's targets pass with the grade's own build folder:
 #   make GRADE=1g25 BUILD=<grade build> RELEASE_BUILD=<release build> ...
 # The figures that follow the period come from the grade's figures file,
@@ -9,26 +9,9 @@ GRADE_FIGURES = constraints/grade_$(GRADE).tcl
 SDC_SOURCES = $(GRADE_FIGURES)
 grade_figure = $(shell tclsh scripts/grade_figure.tcl $(GRADE_FIGURES) $(1))
 
-# the released layouts that the grade starts from, and release 1.1's
-# function: the top from the RTL with ECO 1's patches applied, as the tree
-# that make eco-tree writes in the release build holds it
+# the 1.15 GHz layouts of the same sources, whose outline, pins and pin
+# order the grade keeps
 RELEASE_BUILD ?= build
-GRADE_TREE = $(RELEASE_BUILD)/eco1/tree
-FILES_$(TOP) := $(if $(wildcard $(GRADE_TREE)/design.json),$(shell python3 flow/rtl_files.py $(GRADE_TREE)/design.json))
-
-# release 1.0's partition outline: its core width, the die less the margin
-PARTITION_CORE_WIDTH = 163.782
-
-# the top's output stages: the late-departure count's registers (ECO 1) stay
-# out of the fences under the partitions, which global routing could not
-# cross with them in (G02)
-OUTPUT_STAGE_FREE = u_output_stage\.(transfer_time|late_transfers|late|judged|low_borrow|low_zero|middle_borrow|middle_zero|high_sign|high_zero)\y
-
-# the top's pins where release 1.0 has them (and release 1.1, whose ECO
-# kept them): the late count's registers left the fences, which came out
-# shorter, and the departure pins over them moved up to 0.5 um (G04)
-PIN_PLACES = flow/pins/$(TOP)_1.0.tsv
-PIN_PLACES_$(TOP) = $(PIN_PLACES)
 
 # the partition's M5 straps at half release 1.0's pitch: at 800 ps the
 # static drop read 0.899% (VDD) against 0.75% at an SRAM clock buffer at a
@@ -67,7 +50,7 @@ GRADE_DESIGNS = $(BUILD)/designs
 grade-designs: $(GRADE_DESIGNS)/$(PARTITION).json $(GRADE_DESIGNS)/$(TOP).json
 $(GRADE_DESIGNS)/$(PARTITION).json: designs/$(PARTITION).json $(GRADE_FIGURES) $(call sdc_of,$(PARTITION)) scripts/grade_design.py FORCE
 	python3 scripts/grade_design.py --design $< --figures $(GRADE_FIGURES) --sdc $(call sdc_of,$(PARTITION)) --out $@
-$(GRADE_DESIGNS)/$(TOP).json: $(GRADE_TREE)/design.json $(GRADE_FIGURES) $(call sdc_of,$(TOP)) scripts/grade_design.py FORCE
+$(GRADE_DESIGNS)/$(TOP).json: $(DESIGN_JSON) $(GRADE_FIGURES) $(call sdc_of,$(TOP)) scripts/grade_design.py FORCE
 	python3 scripts/grade_design.py --design $< --figures $(GRADE_FIGURES) --sdc $(call sdc_of,$(TOP)) --out $@
 
 # the project's own checks on the grade's layouts: the ECO checks' rules,
@@ -75,7 +58,7 @@ $(GRADE_DESIGNS)/$(TOP).json: $(GRADE_TREE)/design.json $(GRADE_FIGURES) $(call 
 ECO_LAYOUT = $(BUILD)/$(TOP)
 ECO_CHECKS = $(BUILD)/checks
 ECO_DESIGN = $(GRADE_DESIGNS)/$(TOP).json
-ECO_XCHECK = $(GRADE_TREE)/tb/reset_xcheck_tb.sv
+ECO_XCHECK = tb/reset_xcheck_tb.sv
 ECO_IR_LIMITS = signoff/$(TOP)_$(GRADE).limits.toml
 ECO_IR_PARTITION_FIGURES = $(RELEASE_BUILD)/signoff/$(PARTITION)_$(GRADE)/report.json
 ECO_IR_PARTITION_LEVEL = $(PARTITION)_$(GRADE)

@@ -37,10 +37,8 @@ signoff_step() {
 step function-txs_port signoff_step txs_port lock,design,bench,coverage,mutants
 step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,mutants
 
-# ECO 1 (release 1.1): the same function checks on the patched copy of the
-# design; its layout runs in make signoff, since CI would outgrow its time
-step eco-tree make BUILD="$BUILD" eco-tree
-step function-burnet_txs_eco1 signoff_step burnet_txs_eco1 lock,design,bench,coverage,mutants -D tree="$BUILD/eco1/tree"
+# the testbench runs that sign-off's bench leaves out
+step bench-runs env BENCH_RUNS_DIR="$BUILD/bench_runs" bash tools/bench_runs.sh
 
 # the 1.25 GHz grade: the lock, design and bench checks of both levels'
 # configurations, on their design descriptions at the grade's period; the

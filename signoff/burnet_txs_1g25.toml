@@ -1,7 +1,6 @@
 # The 1.25 GHz grade of the top (the specification, section "The 1.25 GHz
-# grade"): release 1.1's function, the RTL with ECO 1's patches as make
-# eco-tree writes it, laid out on release 1.0's outline and pins with its
-# core clock at 800 ps, and timed on the grade's partition views
+# grade"): laid out on release 1.0's outline and pins with its core clock at
+# 800 ps, and timed on the grade's partition views
 include = ["signoff/burnet_txs_1g25.limits.toml", "signoff/burnet_txs.bumps.toml"]
 name = "burnet_txs_1g25"
 design = "build/1g25/designs/burnet_txs.json"
@@ -148,10 +147,10 @@ reason = "the slave takes single transfers and answers every access alike: HTRAN
 
 
 
-# release 1.1's routed top (E23) is the start: the grade keeps its outline,
-# pins and pin order, which are release 1.0's, so that the chip changes only
-# timing and power views
+
+# the 1.15 GHz top of the same sources is the start: the grade keeps its
+# outline, pins and pin order, which are release 1.0's
 [frozen]
-start = "build/eco1/final.def"
+start = "build/burnet_txs/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.25 GHz grade is a drop-in for release 1.1's top: the same outline, pins and pin order, laid out again inside them"
+reason = "the 1.25 GHz grade is a drop-in for the 1.15 GHz top: the same outline, pins and pin order, laid out again inside them"

@@ -60,10 +60,10 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or other test-mode logic; the port keeps the test ports alike at both levels for the chip's test controller"
 
-# release 1.0's routed partition is the start: the grade keeps its outline,
-# pins and pin order, so that the top and the chip change only timing and
-# power views
+
+# the 1.15 GHz layout of the same sources is the start: the grade keeps its
+# outline, pins and pin order, which are release 1.0's
 [frozen]
 start = "build/txs_port/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.25 GHz grade is a drop-in for release 1.0's partition: the same outline, pins and pin order, laid out again inside them"
+reason = "the 1.25 GHz grade is a drop-in for the 1.15 GHz partition: the same outline, pins and pin order, laid out again inside them"
