@@ -78,9 +78,10 @@ Timebase
 The timebase is a 48-bit count of ``core_clk`` cycles. When ``tsu_start`` is 1
 at a rising edge, the cycle that begins at that edge has the time given on
 ``tsu_time``, and each later cycle has one more. ``tsu_start`` may stay high,
-in which case the timebase follows ``tsu_time``. After ``core_rst_n`` the
-timebase counts up from 0. ``tsu_start`` is ignored while the core domain is in
-reset, including the two cycles of its reset synchronizer.
+in which case the timebase follows ``tsu_time``. ``tsu_start`` is ignored
+while the core domain is in reset, including the two cycles of its reset
+synchronizer. After ``core_rst_n`` the timebase is 0 in the second of those
+cycles and 1 in the first cycle out of reset, and counts up from there.
 
 Departure outputs
 -----------------
@@ -91,7 +92,8 @@ transferred at each rising edge of ``core_clk`` at which ``dep<k>_valid`` and
 been transferred, valid and data hold. ``dep<k>_valid`` falls at the second
 rising edge after ``core_rst_n`` falls and stays 0 while the core domain is in
 reset. A word presented at the first of those edges is transferred if
-``dep<k>_ready`` is 1 then, and is counted.
+``dep<k>_ready`` is 1 then, and the reset leaves it out of ``PORTk_COUNT`` and
+``PORTk_LATE``.
 
 The data word is:
 
@@ -137,13 +139,12 @@ write is judged by the same rule when it is transferred. A word presented
 before its time, which only an earlier ``tsu_start`` load allows, is not
 late. A transfer in the cycle that a ``tsu_start`` load begins is judged
 against the timebase that the load replaced, which is the previous cycle's
-plus one, as the launch queues judge their releases until the cycle after a
-load.
+plus one.
 
 The rule counts a word as late when it leaves 1 to 2^34 - 1 ticks after its
-time, so a word more than 2^33 ticks late, which also sets ``OVERRUN``, is
-still counted. A word that leaves 2^34 ticks or more after its time (about
-15 s with ``dep<k>_ready`` held low) is judged against the wrong 48-bit value.
+time, so a word more than 2^33 ticks late is still counted. A word that leaves
+2^34 ticks or more after its time (about 15 s with ``dep<k>_ready`` held low)
+is judged against the wrong 48-bit value.
 
 Arming does not clear the count, and ``core_rst_n`` does. The count wraps
 after 2^32 late transfers.
@@ -168,7 +169,8 @@ response.
    * - Register marked core below, core domain out of reset
      - OKAY after wait states, at most 200 ``hclk`` cycles
    * - Register marked core below, core domain in reset or entering it
-     - ERROR
+     - ERROR. An access that ends within 4 ``hclk`` cycles of ``core_rst_n``
+       falling can still end OKAY.
    * - ``CTX_CMD`` write refused (see below)
      - ERROR
    * - Unmapped address
@@ -245,7 +247,10 @@ Registers
      - ``PORTk_STATUS``
      - RO
      - core
-     - bit 0 ``ARMING``, bit 1 ``OVERRUN``, bit 2 ``ARMED``
+     - bit 0 ``ARMING``, bit 1 ``OVERRUN``, bit 2 ``ARMED``. ``OVERRUN`` is
+       set by a departure that leaves the launch queue too late to reach the
+       pins within 2^33 ticks of its time with the output free, and not by a
+       wait behind a held word at the pins.
    * - 0x110 + 0x20k
      - ``PORTk_COUNT``
      - RO
@@ -261,23 +266,24 @@ Registers
        Added in release 1.1
 
 Fabric-side registers are 0 after ``hresetn``. Write-only registers read as 0,
-and writes to read-only registers are ignored. An access to a core-side
-register needs the core domain either way, so it ends with ERROR while the
-core domain is in reset.
+and writes to read-only registers are ignored. Bits without a field read as 0.
+``CTX_DATA0`` to ``CTX_DATA3`` keep all 32 bits as written. An access to a
+core-side register needs the core domain either way, so it ends with ERROR
+while the core domain is in reset.
 
 A ``CTX_CMD`` write is refused with ERROR, and nothing is performed, when the
 port is 6 or more, the lane is ``LANES`` or more, the stream is 511, the value
 is 3 or more, or the value is 1 and the staged context has its enable bit set
 with an inter-frame or inter-burst gap below 8. Otherwise the write completes
 once the access has been performed in the lane. A read then leaves the
-context in ``CTX_DATA0`` to ``CTX_DATA3``, reserved bits 0.
+context in ``CTX_DATA0`` to ``CTX_DATA3``, with ``CTX_DATA3`` bits 31:25 at 0.
 
 A ``PORTk_CMD`` write with ``ARM`` set completes once the port has stopped,
 discarded its old departures and started arming with the start time in
 ``PORTk_START_HI`` and ``PORTk_START_LO``. ``ARMING`` stays 1 until the last
-stream of every lane has been reinserted. ``ARMED`` is 1 once the port has
-been armed since ``core_rst_n``. Arming clears ``OVERRUN``. A write with
-``ARM`` clear does nothing.
+stream of every lane has been reinserted. ``ARMED`` is 1 from the completion
+of the port's first ``ARM`` write since ``core_rst_n``. Arming clears
+``OVERRUN``. A write with ``ARM`` clear does nothing.
 
 Requests that meet
 ------------------
@@ -294,11 +300,13 @@ Requests that meet
    * - Context read of a stream in flight
      - Held until the write-back, so it returns the counts after the pop.
    * - Context access against a saturated lane
-     - Performed within 24 cycles of reaching the lane, by withholding issue
-       slots.
+     - Performed by withholding issue slots, at most 24 core cycles later than
+       against a lane with free slots.
    * - Context write completing while the stream's pop is being issued
      - Order is free: that pop uses the old or the new context, and every
-       pop issued after the write completes uses the new one.
+       pop issued after the write completes uses the new one. A departure is
+       popped at most 32 ticks before its time, and only once the departure
+       26 places before it in its lane has been presented.
    * - Context access during arming
      - Performed. A context write whose ``CTX_CMD`` write completes before
        the ``ARM`` write begins is used by every arming pop of the port. One
@@ -337,8 +345,12 @@ Requests that meet
      - The access ends with ERROR, unless the core domain had already
        performed it and its acknowledge had reached the fabric side.
    * - ``tsu_start`` while a port is armed
-     - A later time keeps every rule. An earlier time can release departures
-       out of order or before their new time until the port is armed again.
+     - A later time keeps the order. The presentations of the load cycle and
+       of the five cycles after it still follow the timebase that the load
+       replaced, counted on, so a departure due in those cycles can be
+       presented up to six ticks late even if it reached the launch queue in
+       time. An earlier time can release departures out of order or before
+       their new time until the port is armed again.
 
 Partition ports
 ---------------

@@ -257,8 +257,9 @@ burst size (1 if 0), f the frames sent and n the bursts sent:
      - frames sent 0, bursts sent n + 1
 
 At the end of a burst, last is 1 when the loop limit is not 0 and n + 1
-(16 bits, wrapping) is at least the loop limit. Counts are 16-bit and wrap.
-Times add modulo 2^35.
+(16 bits, wrapping) is at least the loop limit. Counts are 16-bit and wrap,
+but f + 1 is compared with b without wrapping, so frames sent 0xFFFF ends the
+burst. Times add modulo 2^35.
 
 An active stream popped with its enable bit clear emits nothing and returns
 as idle, with its context unchanged. A stream becomes active only by arming,
@@ -362,9 +363,10 @@ after its pop while nothing ahead of it waits, which leaves W = 32 ticks enough 
 stream is not backlogged to leave exactly on time. A port presents at most one
 word a cycle, so departures with equal times leave in consecutive cycles.
 
-A departure released more than 2^33 ticks after its time sets the port's
-sticky overrun status. The port keeps running and must be armed again to clear
-it.
+A departure that leaves the launch queue too late to reach the pins within
+2^33 ticks of its time, with the output free, sets the port's sticky overrun
+status. A wait behind a held word at the pins does not count. The port keeps
+running and must be armed again to clear it.
 
 The launch queue and the output stage are joined by two register stages, and the
 partition and the launch queue by boundary and pipeline registers. On both
