@@ -26,7 +26,8 @@ First review
      - Each partition receives the timebase. An operation issues only when its
        key is due within the issue window, and only below the oldest
        in-flight stream's time plus 8, so each lane emits in strict time
-       order. The merge waits only for lanes that are not dry.
+       order. The merge waits only for a lane that can still bring out an
+       earlier departure.
      - test=fastslow
    * - A stream with gaps below the 8-cycle loop lagged without bound and slowed
        its whole port.
@@ -273,3 +274,46 @@ checks of the project were found weak.
      - minor
      - The goal is 39,335, 5% over E23's 37,462.
      - the goals check on E23, which passed with 37,462
+
+Release 1.2 review
+------------------
+
+Releases 1.0 to 1.2 were checked against the departure-timing rule of the
+interface with directed cases, and the four-state reset check against what
+it runs. Each fault is in every release up to 1.2 and is mended in the RTL
+and laid out anew from release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A light stream in one lane made a busy lane of the same port late for
+       good: beside one gap-50 stream, three gap-8 streams in another lane
+       went 27 to 31 ticks late and stayed there, because the merge waited
+       about five cycles on each pop of the light stream and the busy lane
+       never won back the issue slots that it lost.
+     - serious
+     - Each lane gives the merge a floor, the earliest departure that it can
+       still bring out, and the merge waits only for a lane whose floor
+       comes before the head it would take.
+     - test=busy_lane, with three and with seven busy streams (make ci,
+       bench runs)
+   * - After a one- or two-cycle stall of ``dep<k>_ready``, a queued word
+       left one cycle after its time with the output free, because the
+       output stage's ready counted every ready in flight as a word.
+     - serious
+     - Both links of the departure path count credits, so a place is taken
+       only by a word that was sent.
+     - test=ready_stall, with one and two stalled edges (make ci, bench runs)
+   * - The four-state reset check ran the X-check bench with the simulator's
+       two-state start, so a register that no reset reaches could not show an
+       unknown at a control output, and its runs at the grade took 869.5 ps.
+     - serious
+     - The X-check bench runs in four states at the core period of the
+       configuration it checks.
+     - the check seen to fail on a register without reset (Own checks seen
+       to fail)

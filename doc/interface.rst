@@ -385,7 +385,7 @@ configuration through its own pipeline registers.
      - departures
    * - ``dep_ready``
      - in
-     - permission to send
+     - one launch-queue entry returned
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
      - in
      - test
@@ -438,8 +438,8 @@ boundary register equals the low 35 bits of the timebase in that cycle. The
 top adds its pipeline delay before sending it. For those few cycles after
 ``tsu_start`` loads a new time, ``now`` still counts from the old one.
 
-Departures. Every cycle with ``dep_valid`` at 1 transfers a word. The partition
-registers ``dep_ready`` and its output, and launches a word at a rising edge
-only if ``dep_ready`` was 1 at the rising edge before. The top keeps
-``dep_ready`` at 1 only while its launch queue has room for every word that
-can arrive before a change of ``dep_ready`` takes effect.
+Departures. Every cycle with ``dep_valid`` at 1 transfers a word. The top
+holds 16 launch-queue entries for the partition and sets ``dep_ready`` to 1
+for one cycle each time it releases a word from the queue. The partition
+registers ``dep_ready``, counts the entries free, sends a word only while
+one is free, and restarts the count at 16 when it is armed.

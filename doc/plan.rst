@@ -170,13 +170,16 @@ If K is Q, Q is taken from the queue and popped, and the heap is left as it is
 an empty entry if the queue is empty, and x moves down the heap. No operation
 issues when K is idle or empty.
 
-A lane is dry when no departure is between its root stage and its output
-queue, no active stream is in flight, and K is not due (K is not pending, and
-K is not active or its time is after ``now`` + W). A stream in flight counts
-because its next key can be due before another lane's queued departures. A
-dry lane can't produce a departure earlier than any already queued in another
-lane, which the port merge relies on. The lane registers its dry signal,
-which is exact while the timebase counts and keeps the order when
+Each lane gives the port merge a floor, the earliest (time, stream) that it
+can still bring out while its output queue is empty. The floor is the
+smallest of K, if K is active and due, the oldest departure between the root
+stage and the output queue, and the next keys already computed for streams
+in flight. A K that is not due is left out, because every departure queued
+in another lane was due when it was popped and so comes before it. None of
+these terms falls while the lane runs, so the lane registers the floor twice
+and a floor two cycles old is still a bound. While the lane is arming or
+clearing, and for two cycles after, it gives no floor and the merge waits
+for it. The floor keeps the order while the timebase counts and when
 ``tsu_start`` loads a later time. Loading an earlier time while a port is
 armed can turn a due key into one that is not due and let a later departure
 of another lane go first, so the order and the on-time release hold after
@@ -324,12 +327,15 @@ Port merge
 ----------
 
 Each lane's departures enter a four-entry output queue. The port takes the
-smallest (time, stream, lane) of the lane queue heads, and waits while any lane
-that is not dry has an empty queue. A port's departures therefore leave in
-(time, stream, lane) order, whatever the stalls. Ordering equal times by stream
+smallest (time, stream, lane) of the lane queue heads once it comes before
+the floor of every lane whose queue is empty, a head with the same pair as a
+floor going first only from the lower lane. It waits while a lane with an
+empty queue is arming or clearing. A port's departures therefore leave in
+(time, stream, lane) order, whatever the stalls, and a lane never waits for
+another whose next departure comes later. Ordering equal times by stream
 before lane lets all lanes drain together when many streams share a time.
 The result is registered and leaves the partition through its boundary
-register, at most one word a cycle.
+register, at most one word a cycle, into a free entry of the launch queue.
 
 Arming
 ------
@@ -368,10 +374,19 @@ A departure that leaves the launch queue too late to reach the pins within
 status. A wait behind a held word at the pins does not count. The port keeps
 running and must be armed again to clear it.
 
-The launch queue and the output stage are joined by two register stages, and the
-partition and the launch queue by boundary and pipeline registers. On both
-links the receiver sizes its buffer for the round trip of its registered ready,
-so no word is lost or repeated whatever the ready pattern at the pins.
+The launch queue and the output stage are joined by two register stages, and
+the partition and the launch queue by boundary and pipeline registers. Each
+link counts credits. The launch queue keeps a count of the output stage's
+six places (its pin register and five slots), sends a word only while one is
+free, and takes a place back with each transfer at the pins. An arming
+discard leaves the stage empty but for a word held at the pins, so the count
+restarts at six less that word. The partition keeps a count of the launch
+queue's 16 entries, sends a word only while one is free, and takes an entry
+back with each release, signalled on its ``dep_ready``. Arming restarts that
+count at 16, and a signal still on its way from before the arm finds the
+count full and is dropped. No word is lost or repeated whatever the ready
+pattern at the pins, and a word is held back only when every place ahead of
+it is taken.
 
 Late-departure counts
 ---------------------
