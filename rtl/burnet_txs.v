@@ -321,7 +321,7 @@ module burnet_txs (
       always @(posedge core_clk) begin
         if (!return_selected)
           return_data_reg <= 32'd0;
-        // ECO 1, release 1.1: the late-departure count
+        // late-departure count
         else if (return_counter && return_late_count)
           return_data_reg <= late_count[k*32 +: 32];
         else if (return_counter)

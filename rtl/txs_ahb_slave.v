@@ -30,7 +30,7 @@ module txs_ahb_slave #(
   localparam OP_ARM       = 3'd2;
   localparam OP_STATUS    = 3'd3;
   localparam OP_COUNT     = 3'd4;
-  // ECO 1, release 1.1: PORTk_LATE at 0x114 + 0x20k
+  // PORTk_LATE at 0x114 + 0x20k
   localparam OP_LATE      = 3'd5;
 
   localparam STATE_IDLE   = 2'd0;

@@ -31,7 +31,7 @@ module txs_bridge_core (
   localparam OP_ARM       = 3'd2;
   localparam OP_STATUS    = 3'd3;
   localparam OP_COUNT     = 3'd4;
-  // ECO 1, release 1.1: the late-departure count read
+  // late-departure count read
   localparam OP_LATE      = 3'd5;
 
   localparam STATE_IDLE   = 3'd0;

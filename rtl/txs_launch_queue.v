@@ -413,7 +413,7 @@ module txs_launch_queue (
 
   assign overrun = overrun_reg;
 
-  // ECO 1, release 1.1: the local time, for the late-departure count
+  // local time for the late-departure count
   assign local_now = local_time[34:0];
 
 endmodule
