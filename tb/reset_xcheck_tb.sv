@@ -2,7 +2,6 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD = 0.8695;
   localparam real HCLK_PERIOD = 2.5;
 
   logic        core_clk = 0;
@@ -31,8 +30,13 @@ module reset_xcheck_tb;
   int          hclk_edges_in_reset = 0;
   bit          powered_up = 0;
   int          seed = 1;
+  real         core_period = 0.8695;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("core_clk period %0.4f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(0.9);
