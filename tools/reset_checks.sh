@@ -25,24 +25,34 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 ls sim/macros/*.v > "$out/macros.f" || exit 1
 ls "$cells"/*.v | sed 's/^/-v /' > "$out/cells.f" || exit 1
 
-# runs: name, seed, top, then files and plusargs
+# runs: name, seed, start state, top, then files and plusargs
+# The X-check bench runs in four states, so that an output behind a register
+# that no reset reaches reads X. The other runs start from random values.
 : > "$out/runs.txt"
 for seed in $seeds; do
   for test in resets sweep_core sweep_fabric sweep_both; do
-    echo "$test.$seed $seed burnet_txs_tb -f $out/bench.f +test=$test +period_ns=$period" >> "$out/runs.txt"
+    echo "$test.$seed $seed random burnet_txs_tb -f $out/bench.f +test=$test +period_ns=$period" >> "$out/runs.txt"
   done
-  echo "xcheck.$seed $seed reset_xcheck_tb $xcheck +seed=$seed" >> "$out/runs.txt"
+  echo "xcheck.$seed $seed unknown reset_xcheck_tb $xcheck +seed=$seed +period_ns=$period" >> "$out/runs.txt"
 done
 
 run_one() {
-  name=$1 seed=$2 top=$3
-  shift 3
+  name=$1 seed=$2 start=$3 top=$4
+  shift 4
+  states=()
+  if [ "$start" = random ]; then
+    states=(--two-state=random:"$seed" --two-state-module burnet_txs)
+  fi
   timeout 100 poppy sim --threads 1 --timescale 1ns/1ps -nospecify --seed "$seed" \
-    --two-state=random:"$seed" --two-state-module burnet_txs --top "$top" \
+    "${states[@]}" --top "$top" \
     -f "$out/design.f" -f "$out/macros.f" -f "$out/cells.f" "$@" > "$out/$name.log" 2>&1
   status=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+  # An older copy of the X-check bench ignores +period_ns and runs at its own
+  # period, so its runs must show the period that they were given.
+  if [ "$start" = unknown ] && ! grep -qx "core_clk period $(printf '%.4f' "$period") ns" "$out/$name.log"; then
+    echo "FAIL $name (core_clk not at $period ns), see $out/$name.log"
+  elif [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     echo "PASS $name"
   else
     echo "FAIL $name (exit $status, ${last:-no verdict}), see $out/$name.log"
@@ -50,7 +60,7 @@ run_one() {
 }
 
 # runs side by side, one thread each
-export out
+export out period
 export -f run_one
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run < "$out/runs.txt" | sort > "$out/summary.txt"
 cat "$out/summary.txt"
