@@ -400,3 +400,15 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      -
+   * - R14
+     - burnet_txs
+     - the reset check's X-check runs in four states, at the core period of
+       the design description; 15 of 15 at the releases' period and at
+       800 ps, and a copy with an unreset slot count caught
+       (``r14_xcheck_four_state.rst``)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -31,6 +31,13 @@ Each of the project's own checks was run once on a bad input to see it fail.
    * - Reset checks (tools/reset_checks.sh)
      - the X-check bench written for the earlier reset behaviour of the slave
      - exit 1
+   * - Reset checks, the X-check runs in four states
+       (tools/reset_checks.sh)
+     - a scratch copy of the RTL whose port 0 output stage keeps its slot
+       count through reset; the script before this change passed it, 15
+       passed
+     - "dep0_valid is x" first at 17.835 ns, BENCH FAIL (1380 errors) in
+       each of the three X-check runs; 12 passed, 3 failed, exit 1
    * - Scan shift simulation (scripts/scan_shift.py)
      - a copy of the partition's routed netlist with the scan input of one
        flop of chain 3 reconnected to the flop before its neighbour, and a
