@@ -17,20 +17,15 @@ reset runs keep their random ones, since they judge behaviour and not
 unknowns. The script passes the core period of the design description it
 reads as ``+period_ns``, the bench drives ``core_clk`` from it and prints
 it, and an X-check run whose log shows another period fails. ``make ci``
-and release 1.0's sign-off run the script on ``design.json`` (0.8695 ns).
-Release 1.1's and the grade's sign-off run ``make reset-checks-eco``, which
-passes the description that ``ECO_DESIGN`` names, ECO 1's tree's
-(0.8695 ns) or the grade's from ``make grade-designs`` (0.8 ns). Run with
-the previous bench and the grade's description, the three X-check runs now
-fail with "core_clk not at 0.8 ns".
+and ``make signoff`` run the script on ``design.json`` (0.8695 ns), and
+``make signoff-1g25`` runs it through ``make reset-checks-eco`` on the
+grade's description from ``make grade-designs`` (0.8 ns). Run with the
+previous bench and the grade's description, the three X-check runs now fail
+with "core_clk not at 0.8 ns".
 
-The grade's run needs ECO 1's tree in the release build, and ``make
-eco-tree`` stops at this commit with "10_rtl.patch does not apply",
-because ``rtl/``, ``model/`` and ``tb/`` already hold the patches. The tree
-for this run was therefore a copy of those three folders with this change.
-Before it, they equalled cb0dc17's tree with the patches applied, file for
-file. The grade's ``make signoff`` runs ``make eco-tree`` as its first
-step.
+The grade's runs here were made on a copy of ``rtl/``, ``model/`` and
+``tb/``, which at this point already held ECO 1's patches and equalled
+cb0dc17's patched tree file for file.
 
 Checks of the checks
 --------------------
