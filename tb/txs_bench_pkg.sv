@@ -26,6 +26,9 @@ package txs_bench_pkg;
   localparam longint ISSUE_INTERVAL = 2;
   localparam longint LOOP_CYCLES = 8;
   localparam longint LAUNCH_LATENCY = 16;
+  localparam int PACED_LANE_MOST = 10;
+  localparam int PACED_PORT_MOST = 20;
+  localparam int PACED_LEAD = 200;
   // A held word can fill the queues behind the pins and so stop issue. The exact release check takes
   // every lane of the port to pop again no earlier than this many cycles after a held cycle, which
   // leaves unchecked each word due within the issue window after a held word, and those of a lane
@@ -2951,6 +2954,139 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // places count departures of a lane gap apart if no time is taken and every departure keeps at most
+    // lane_most of its lane and port_most of its port in the W ticks up to its time
+    function bit paced_place(ref int lane_at [], input int lane, input int first, input int gap, input int count,
+                             input int lane_most, input int port_most);
+      int last = first + gap * (count - 1);
+      if (last >= lane_at.size())
+        return 0;
+      for (int index = 0; index < count; index++)
+        if (lane_at[first + gap * index] >= 0)
+          return 0;
+      for (int index = 0; index < count; index++)
+        lane_at[first + gap * index] = lane;
+      for (int tick = first; tick < last + ISSUE_WINDOW && tick < lane_at.size(); tick++) begin
+        int port_count = 0;
+        int lane_count = 0;
+        if (lane_at[tick] < 0)
+          continue;
+        for (int back = tick - ISSUE_WINDOW + 1; back <= tick; back++)
+          if (back >= 0 && lane_at[back] >= 0) begin
+            port_count++;
+            if (lane_at[back] == lane_at[tick])
+              lane_count++;
+          end
+        if (port_count > port_most || lane_count > lane_most) begin
+          for (int index = 0; index < count; index++)
+            lane_at[first + gap * index] = -1;
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // no two departures share a time and none exceeds the counts, so none is backlogged and every word
+    // must leave at its time; +paced_lane and +paced_port loosen the draw
+    task test_paced();
+      int     lane_most = PACED_LANE_MOST;
+      int     port_most = PACED_PORT_MOST;
+      int     span = 1500;
+      int     lane_at [];
+      int     stream_lane [$];
+      int     stream_first [$];
+      int     stream_gap [$];
+      int     stream_count [$];
+      int     used [MAX_LANES];
+      int     weight [MAX_LANES];
+      int     total;
+      int     rate = 100;
+      int     words = 0;
+      longint start;
+      void'($value$plusargs("paced_lane=%d", lane_most));
+      void'($value$plusargs("paced_port=%d", port_most));
+      void'($value$plusargs("paced_span=%d", span));
+      start_up(64'h0000_0001_5000_0000 + longint'(seed) * 64'h100);
+      lane_at = new[span];
+      foreach (lane_at[tick])
+        lane_at[tick] = -1;
+      for (int lane = 0; lane < MAX_LANES; lane++) begin
+        used[lane] = 0;
+        weight[lane] = 1;
+      end
+
+      // lane weights and the fill rate change now and then, so that one lane runs at its bound
+      // while the others fill the port
+      for (int tick = 0; tick < span; tick++) begin
+        int lane;
+        int pick;
+        if (next_random() % 50 == 0) begin
+          rate = random_range(40, 100);
+          for (lane = 0; lane < lanes; lane++)
+            weight[lane] = 1 + random_range(0, 15) ** 3;
+        end
+        total = 0;
+        for (lane = 0; lane < lanes; lane++)
+          total += weight[lane];
+        pick = random_range(0, total - 1);
+        for (lane = 0; lane < lanes - 1 && pick >= weight[lane]; lane++)
+          pick -= weight[lane];
+        if (used[lane] >= STREAMS)
+          continue;
+        if (next_random() % 100 == 0) begin
+          int gap = random_range(8, 12);
+          int count = random_range(2, 10);
+          if (paced_place(lane_at, lane, tick, gap, count, lane_most, port_most)) begin
+            stream_lane.push_back(lane);
+            stream_first.push_back(tick);
+            stream_gap.push_back(gap);
+            stream_count.push_back(count);
+            used[lane]++;
+            words += count;
+            continue;
+          end
+        end
+        if (random_range(1, 100) > rate || !paced_place(lane_at, lane, tick, 8, 1, lane_most, port_most))
+          continue;
+        stream_lane.push_back(lane);
+        stream_first.push_back(tick);
+        stream_gap.push_back(8);
+        stream_count.push_back(1);
+        used[lane]++;
+        words++;
+      end
+      $display("paced: %0d departures of %0d streams in %0d ticks, at most %0d of a lane and %0d of the port in %0d ticks",
+               words, stream_lane.size(), span, lane_most, port_most, ISSUE_WINDOW);
+
+      // streams numbered within each lane
+      for (int lane = 0; lane < lanes; lane++) begin
+        int stream = 0;
+        foreach (stream_lane[index])
+          if (stream_lane[index] == lane) begin
+            context_write(0, lane, stream, make_context(stream_gap[index], stream_count[index],
+                                                        PACED_LEAD + stream_first[index], 1, 1));
+            stream++;
+          end
+      end
+      ready_mode[0] = READY_ALWAYS;
+
+      // the same schedule twice, the second start an odd number of ticks after the first
+      for (int round = 0; round < 2; round++) begin
+        longint previous = start;
+        start = now + 2000;
+        if (round == 1 && (start - previous) % 2 == 0)
+          start++;
+        arm_port(0, start, 0);
+        start_timing(0, start, round == 0 ? "S" : "S'", start + PACED_LEAD + span);
+        wait_until(start + PACED_LEAD + span + 200);
+        if (timing_due.size() != words)
+          fail($sformatf("port 0: %0d of the %0d words presented by %s", timing_due.size(), words,
+                         timing_text(now)));
+        close_timing(1);
+      end
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -3035,6 +3171,7 @@ package txs_bench_pkg;
         "random": test_random();
         "busy_lane": test_busy_lane();
         "ready_stall": test_ready_stall();
+        "paced": test_paced();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       for (int port = 0; port < PORTS; port++) begin
