@@ -365,9 +365,14 @@ is released as soon as the output allows. A departure is never presented
 before its time.
 
 A departure issued by its lane reaches the launch queue at most 16 cycles
-after its pop while nothing ahead of it waits, which leaves W = 32 ticks enough for every departure whose
-stream is not backlogged to leave exactly on time. A port presents at most one
-word a cycle, so departures with equal times leave in consecutive cycles.
+after its pop while nothing ahead of it waits, which leaves W = 32 ticks
+enough for every departure that is not backlogged to leave exactly on time.
+A departure is backlogged when, at its time, an earlier departure of its
+port has not yet been presented, when another departure of its port shares
+its time, or when more than 10 departures of its lane or more than 20 of its
+port fall in the W ticks up to its time, its own included. A port presents
+at most one word a cycle, so departures with equal times leave in
+consecutive cycles.
 
 A departure that leaves the launch queue too late to reach the pins within
 2^33 ticks of its time, with the output free, sets the port's sticky overrun
