@@ -853,6 +853,16 @@ Numbers are those of the last run at each level.
        the access reaches the lane is not seen at the pins, and the held
        roots cost at most about 6 cycles, within the 32-cycle window ahead of
        a departure's time.
+   * - Top 108: the compare of the root with the waiting access's stream
+       held at 1 in one lane
+     - While an access waits, that lane holds every root, not only the
+       accessed stream's
+     - The head of the reinsert queue still pops unless it is the accessed
+       stream, and the held slot is the free one that the access starts in,
+       so the roots wait at most until the accessed stream leaves the
+       context pipeline, about 6 cycles, within the 32-cycle window ahead of
+       a departure's time. The accessed stream is held as before, so the pop
+       that first uses the new context is the same.
    * - Top 7: bit 29 of the value that clears one lane's heap root at the
        rewrite set
      - After the rewrite, the root holds a pending entry for stream 0 with
