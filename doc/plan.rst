@@ -660,12 +660,11 @@ rail's straps under it.
 The 1.25 GHz grade
 ------------------
 
-The grade is release 1.1's function at a core clock of 1.25 GHz (800 ps) at
-SS, 0.63 V, 100 C, with 5% OCV for setup and FF for hold, on release 1.0's
+The grade runs the same RTL at a core clock of 1.25 GHz (800 ps) at SS,
+0.63 V, 100 C, with 5% OCV for setup and FF for hold, on release 1.0's
 outline, pins and pin order at both levels, so that chip integration
-changes only timing and power views. The partition is laid out from the RTL,
-and the top from the RTL with ECO 1's patches applied, as a new layout on
-release 1.0's floorplan. The fabric clock (2.5 ns, asynchronous), the shift
+changes only timing and power views. Both levels are laid out in layouts of
+their own, on the floorplans of the 1.15 GHz layouts. The fabric clock (2.5 ns, asynchronous), the shift
 clock (10 ns), the port budgets (AHB-Lite 1.1 ns, ``dep<k>`` and
 ``dep<k>_ready`` 350 ps, ``tsu_time`` and ``tsu_start`` 435 ps), the layers
 and the static drop (0.75% in the partition, 2.25% at the top, 3% summed)
@@ -820,7 +819,8 @@ came out of the layouts' paths and sign-off:
   stages' fences with the logic that only they use; with them in, the
   fences held 6,096 cells against release 1.0's 4,066 and global routing
   overflowed under port 0. The top's pins are placed from release 1.0's
-  table, since the departure pins stand over the fences.
+  table, since the departure pins stand over the fences. The 1.15 GHz
+  layouts, whose RTL now holds the count too, take both means as well.
 - The partition's core grid has M5 straps at 2.7 um, half release 1.0's
   pitch, on the same layers and under the same M6 supply pins: at 800 ps
   the static drop read 0.899% against 0.75% at an SRAM clock buffer beside
