@@ -890,6 +890,14 @@ Numbers are those of the last run at each level.
        offset, and only the low 35 bits meet the partitions' times. The
        48-bit wrap moves with the copy and is handled there as at the true
        one.
+   * - Partition 14: the reset of one lane's access-open flag inverted
+     - The flag is never set outside reset, so a waiting access starts again
+       in each free issue slot until the port's request drops
+     - The repeat reads or writes the same stream with the same data one
+       slot later, while that stream is still held. The port takes the
+       first acknowledge, drops its request with it and ignores an
+       acknowledge without a request, so it neither sees the repeat's data
+       nor counts it.
    * - Partition 90: one lane's arming flag for the next reinsert stuck at 1
      - Every reinsert is counted as an arming reinsert
      - During arming every reinsert is one. Reinserts before an arming
