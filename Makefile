@@ -273,7 +273,7 @@ include flow/handoff.mk
 include flow/ir.mk
 include tools/equiv.mk
 ifneq ($(GRADE),)
-include flow/eco_checks.mk
+include flow/grade_checks.mk
 endif
 
 # the 1.25 GHz grade: both levels built, signed off and checked, and its

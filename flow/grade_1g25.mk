@@ -53,15 +53,15 @@ $(GRADE_DESIGNS)/$(PARTITION).json: designs/$(PARTITION).json $(GRADE_FIGURES) $
 $(GRADE_DESIGNS)/$(TOP).json: $(DESIGN_JSON) $(GRADE_FIGURES) $(call sdc_of,$(TOP)) scripts/grade_design.py FORCE
 	python3 scripts/grade_design.py --design $< --figures $(GRADE_FIGURES) --sdc $(call sdc_of,$(TOP)) --out $@
 
-# the project's own checks on the grade's layouts: the ECO checks' rules,
-# pointed at the grade's top, its partition and its design description
-ECO_LAYOUT = $(BUILD)/$(TOP)
-ECO_CHECKS = $(BUILD)/checks
-ECO_DESIGN = $(GRADE_DESIGNS)/$(TOP).json
-ECO_XCHECK = tb/reset_xcheck_tb.sv
-ECO_IR_LIMITS = signoff/$(TOP)_$(GRADE).limits.toml
-ECO_IR_PARTITION_FIGURES = $(RELEASE_BUILD)/signoff/$(PARTITION)_$(GRADE)/report.json
-ECO_IR_PARTITION_LEVEL = $(PARTITION)_$(GRADE)
+# the project's own checks on the grade's layouts (flow/grade_checks.mk),
+# on the grade's top, its partition and its design description
+CHECK_LAYOUT = $(BUILD)/$(TOP)
+CHECK_DIR = $(BUILD)/checks
+CHECK_DESIGN = $(GRADE_DESIGNS)/$(TOP).json
+CHECK_XCHECK = tb/reset_xcheck_tb.sv
+CHECK_IR_LIMITS = signoff/$(TOP)_$(GRADE).limits.toml
+CHECK_IR_PARTITION_FIGURES = $(RELEASE_BUILD)/signoff/$(PARTITION)_$(GRADE)/report.json
+CHECK_IR_PARTITION_LEVEL = $(PARTITION)_$(GRADE)
 
 # SLVT share of each level after synthesis, placement, the clock tree,
 # detailed routing and at the end
@@ -73,9 +73,9 @@ $(BUILD)/%/7_route.def: $(BUILD)/%/7_route.odb flow/write_def.tcl
 	$(call layout,flow/write_def.tcl,write_def_route)
 .PHONY: slvt-stages
 slvt-stages: $(GRADE_SLVT_FILES)
-	@mkdir -p $(ECO_CHECKS)/slvt
-	python3 scripts/slvt_share.py $(GRADE_SLVT_FILES) > $(ECO_CHECKS)/slvt/stages.txt; \
-	  status=$$?; cat $(ECO_CHECKS)/slvt/stages.txt; exit $$status
+	@mkdir -p $(CHECK_DIR)/slvt
+	python3 scripts/slvt_share.py $(GRADE_SLVT_FILES) > $(CHECK_DIR)/slvt/stages.txt; \
+	  status=$$?; cat $(CHECK_DIR)/slvt/stages.txt; exit $$status
 
 # the small picture of the grade's top for the documents, committed
 doc/images/$(TOP)_$(GRADE).png: $(BUILD)/$(TOP)/final.def flow/picture.tcl

@@ -18,7 +18,7 @@ unknowns. The script passes the core period of the design description it
 reads as ``+period_ns``, the bench drives ``core_clk`` from it and prints
 it, and an X-check run whose log shows another period fails. ``make ci``
 and ``make signoff`` run the script on ``design.json`` (0.8695 ns), and
-``make signoff-1g25`` runs it through ``make reset-checks-eco`` on the
+``make signoff-1g25`` runs it through ``make reset-checks-grade`` on the
 grade's description from ``make grade-designs`` (0.8 ns). Run with the
 previous bench and the grade's description, the three X-check runs now fail
 with "core_clk not at 0.8 ns".

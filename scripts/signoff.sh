@@ -70,16 +70,16 @@ if [ "$RELEASE" = 1g25 ]; then
     background signoff-burnet_txs_1g25 signoff_level burnet_txs_1g25 &
     {
         for check in "scan-sim-txs_port grade scan-sim-txs_port" \
-                     "scan-sim-burnet_txs grade scan-sim-eco" \
+                     "scan-sim-burnet_txs grade scan-sim-grade" \
                      "equiv-txs_port grade equiv-txs_port" \
                      "equiv-burnet_txs grade equiv-burnet_txs" \
-                     "reset-checks grade reset-checks-eco" \
+                     "reset-checks grade reset-checks-grade" \
                      "bench-runs env BENCH_RUNS_DIR=$BUILD/1g25/checks/bench_runs BENCH_RUNS_DESIGN=$BUILD/1g25/designs/burnet_txs.json bash tools/bench_runs.sh" \
-                     "flat-timing grade flat-timing-eco" \
-                     "gate-sim-burnet_txs grade gate-sim-eco" \
-                     "ir grade ir-eco" \
+                     "flat-timing grade flat-timing-grade" \
+                     "gate-sim-burnet_txs grade gate-sim-grade" \
+                     "ir grade ir-grade" \
                      "slvt grade slvt-stages" \
-                     "floorplan grade floorplan-eco"; do
+                     "floorplan grade floorplan-grade"; do
             background $check
         done
     } &
