@@ -649,8 +649,8 @@ at about 1 W over 0.25 mm², about 4 W/mm². The 3% static drop is shared as
 needs supply bumps on a pitch of about 35 um for each rail, with M8 and M9
 straps under every bump, and sign-off feeds the grid at those bumps.
 
-Power and IR drop, as built. The workload draws 1,291 mW, 212.6 mW in each
-partition, so the partitions draw about 7 W/mm². M8 and M9, which carry no
+Power and IR drop, as built. The workload draws 1,297 mW at 1.15 GHz, 213.5
+mW in each partition (S25, S26), so the partitions draw about 7 W/mm². M8 and M9, which carry no
 signals and have M7's sheet resistance, carry each rail at their widest
 (2.0 um) on a 14 um pitch, so that the M7 straps over a partition are fed
 every 14 um. Each rail's bumps stand on a 35 um lattice, the two lattices
@@ -827,8 +827,8 @@ came out of the layouts' paths and sign-off:
   a heap column.
 - Useful skew was not used.
 
-The partition draws 223.0 mW in the workload at 800 ps (S21), against
-212.6 mW at 869.5 ps.
+The partition draws 223.4 mW in the workload at 800 ps, against 213.5 mW at
+869.5 ps (S25).
 
 Mutants that no port sees
 -------------------------
