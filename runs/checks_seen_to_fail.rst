@@ -154,3 +154,13 @@ ECO 1's own checks
      - the RTL patch with one context line changed
      - "10_rtl.patch does not apply", 1 of 9 hunks failed, exit 1; with the
        patch tool's default fuzz it had applied
+   * - Testbench runs outside sign-off's bench (``tools/bench_runs.sh``)
+     - the RTL before the departure-path mend (commit 583d269's ``rtl/``)
+     - ``busy_lane`` with three and with seven busy streams, and
+       ``ready_stall`` with one and two stalled edges, fail with 7,533,
+       22,452, 1 and 1 errors; "0 passed, 4 failed", exit 1
+   * - The ``paced`` run's exact-cycle judge
+     - draws loosened past the specification's counts (``+paced_lane=11``
+       seed 7, ``+paced_lane=12`` seed 11, ``+paced_lane=16
+       +paced_port=32`` seed 1)
+     - 17, 29 and 874 words after their time, BENCH FAIL each
