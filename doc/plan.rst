@@ -396,23 +396,22 @@ it is taken.
 Late-departure counts
 ---------------------
 
-Added in release 1.1 by ECO 1. Each output stage counts the transfers at its
-pins that leave after their time (``PORTk_LATE``, whose rule *Burnet-TXS
-interface* gives under "Late departures"). It judges a transfer in the cycle
-after it, against its port's launch queue's local copy of the timebase, which
-then runs five ahead of the transfer's cycle. The output stage copies the
-time field of every word that it presents, plus five, and subtracts that
-copy from the local time, modulo 2^35. The transfer is late when the
-difference is 1 to 2^34 - 1. The subtraction is taken in three parts of 12,
-12 and 11 bits, the upper two with and without a borrow in, and the parts'
-zero, borrow and sign flags are joined a cycle later. The verdict is
-registered and added to a 32-bit count in the next cycle, so a transfer
-reaches ``PORTk_LATE`` four cycles after its edge and ``PORTk_COUNT`` two.
-The local time follows a ``tsu_start`` load from the cycle after the load
-cycle, so a transfer in the load cycle is judged against the timebase that
-the load replaced. The count takes no wire from the timebase unit, whose
-corner of the strip at the mouth of the channel between partitions 1 and 2
-has no routing to spare.
+Each output stage counts the transfers at its pins that leave after their
+time (``PORTk_LATE``, whose rule *Burnet-TXS interface* gives under "Late
+departures"). It judges a transfer in the cycle after it, against its port's
+launch queue's local copy of the timebase, which then runs five ahead of the
+transfer's cycle. The output stage copies the time field of every word that
+it presents, plus five, and subtracts that copy from the local time, modulo
+2^35. The transfer is late when the difference is 1 to 2^34 - 1. The
+subtraction is taken in three parts of 12, 12 and 11 bits, the upper two with
+and without a borrow in, and the parts' zero, borrow and sign flags are
+joined a cycle later. The verdict is registered and added to a 32-bit count
+in the next cycle, so a transfer reaches ``PORTk_LATE`` four cycles after its
+edge and ``PORTk_COUNT`` two. The local time follows a ``tsu_start`` load
+from the cycle after the load cycle, so a transfer in the load cycle is
+judged against the timebase that the load replaced. The count takes no wire
+from the timebase unit, whose corner of the strip at the mouth of the channel
+between partitions 1 and 2 has no routing to spare.
 
 The count is read like ``PORTk_COUNT``: the bridge's core side decodes the
 read as a local counter read that goes to no partition, and the port's return
@@ -423,7 +422,7 @@ stage's reset clears it, and arming does not.
    :header-rows: 1
 
    * - Unit
-     - Registers added in release 1.1
+     - Registers of the count
    * - Output stage, each port
      - time of the presented word plus five (35), transfer (1), flags of the
        parts (10), verdict (1), count (32)
