@@ -412,3 +412,25 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      -
+   * - R15
+     - both, both grades
+     - release 1.3: the departure-timing mend laid out anew at 869.5 ps and
+       at 800 ps, GDS with no router violation
+       (``r15_release_1.3_layouts.rst``)
+     - partition +19.3 and +28.8; tops met (latches at 0)
+     - 0
+     - partition +13.2 and +12.4; tops +20.0 and +7.4
+     - 0
+     - 0
+     - 30,915 and 327,613 (dies)
+   * - S25 to S29
+     - both, both grades
+     - release 1.3's sign-off: both partitions SIGNOFF PASS; both tops
+       SIGNOFF OPEN on the ``ir`` tool row alone; the release bars
+       (``s25_release_1.3_signoff.rst``)
+     - partition +25.1 and +33.0; tops met (latches at 0)
+     - 0
+     - partition +13.2 and +12.2; tops +19.1 and +3.2
+     - 0
+     - 0 judged
+     - 30,915 and 327,613 (dies)
