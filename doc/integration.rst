@@ -7,11 +7,48 @@ places the top in the L outline around its time-sync unit, feeds the supplies
 at bumps over the top's M8 and M9 straps, and connects the AHB-Lite slave, the
 time-sync unit's timebase and the six frame builders.
 
-The layouts of release 1.0 are those of S09 (partition) and S10 (top), made
-by one ``make signoff`` from a clean checkout of commit a2932ff. They are bit
-for bit equal to those of S07 and S08 (commit 9459363), and so to the
-partition of S04 and the top of R11, whose figures below therefore hold for
-them. Figures below name the run they come from.
+The current release is 1.3, with layouts of both levels at 1.15 GHz and at
+1.25 GHz (R15, signed off in S25 to S27). What it changes for the chip is in
+the section Release 1.3. Figures in the later sections name the run they
+come from; those of release 1.0 (S04 to S10) describe its floorplan, pins,
+grid and clocking, which release 1.3 keeps at both grades.
+
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of departure timing that releases 1.0 to 1.2
+have (*Burnet-TXS interface*, section Departure outputs): a busy lane beside
+a light stream in another lane of the same port went late for good, and a
+word behind a one- or two-cycle stall of ``dep<k>_ready`` left a cycle after
+its time with the output free. Both levels are laid out anew from the
+mended RTL, which also holds release 1.1's late-departure count, at
+1.15 GHz (``make signoff``) and at the 1.25 GHz grade (``make
+signoff-1g25``). Each layout keeps release 1.0's outlines, pins, pin order
+and pin shapes at both levels, and the grade's ``frozen`` check compares
+them with the 1.15 GHz layouts (S25, S27). What changes for the chip:
+
+- Nothing at the pins or in the register map: the ports, their budgets and
+  the registers are release 1.1's, ``PORTk_LATE`` included. Software can't
+  tell release 1.3 from 1.1 or 1.2 by a register.
+- Departures leave on time in cases where the earlier releases let them go
+  late (*Burnet-TXS specification*, section Launch queues and the departure
+  timing, states when a departure is backlogged).
+- Every view of both levels is new at both grades (``make handoff``,
+  ``make handoff-1g25``). The partition's ``dep_ready`` now returns one
+  launch-queue entry for each pulse, which only the top drives.
+- The supply current: the workload draws 213.5 mW in each partition at 1.15
+  GHz and 223.4 mW at 1.25 GHz (S25); the top with its six partitions
+  draws 1,296.9 mW at 1.15 GHz (S26) and 1,358.9 mW at 1.25 GHz (S27).
+- Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
+  SLVT cells make up 16.0% of the partition's logic and clock cells and
+  6.9% of the top's (at most 25% at each level).
+
+The 1.25 GHz grade's top:
+
+.. image:: images/burnet_txs_1g25.png
+   :width: 400
+   :alt: routed burnet_txs top level of release 1.3 at 1.25 GHz
+
 
 Release 1.1
 -----------
@@ -34,12 +71,11 @@ along release 1.0's global routes. The new views are the top's: its
 netlist, GDS, database, parasitics, abstract and timing views of release
 1.1, built by ``make handoff-1.1``; the partition's views are release 1.0's.
 
-.. image:: images/burnet_txs.png
+.. image:: images/burnet_txs_1.1.png
    :width: 400
-   :alt: routed burnet_txs top level of release 1.0
+   :alt: routed burnet_txs top level of release 1.1
 
-The routed top of release 1.0 (S10), which ECO 1 starts from; the README
-shows release 1.1's.
+The routed top of release 1.1 (E23, S13).
 
 Release 1.2, the 1.25 GHz grade
 -------------------------------
@@ -71,12 +107,6 @@ the chip:
   and clock cells and 9.2% of the top's (at most 25% at each level); the
   releases used none. Sign-off's power at TT reads the partition's leakage
   at 4.79 mW (S21) against release 1.0's 4.67 mW (S13).
-
-The grade's top picture:
-
-.. image:: images/burnet_txs_1g25.png
-   :width: 400
-   :alt: routed burnet_txs top level of the 1.25 GHz grade
 
 Hand-off views
 --------------
@@ -664,12 +694,14 @@ supported.
 Items not signed off
 --------------------
 
-The partition is signed off (S09, SIGNOFF PASS, and SIGNOFF PASS at its
-release bars). The top is not, and can't be while the sign-off command's
-``ir`` row stands. Every other check of the top passed in S10 (SIGNOFF OPEN,
-29 checks passed), and so did the project's own checks. At its release bars
-the top reads SIGNOFF FAIL for that row alone. Release 1.0 goes out with
-this item open.
+Both partitions of release 1.3 are signed off (S25, SIGNOFF PASS at 1.15 and
+at 1.25 GHz, and SIGNOFF PASS at their release bars, S28). Neither top is,
+and neither can be while the sign-off command's ``ir`` row stands. Every
+other check of each top passed (S26, S27: SIGNOFF OPEN), and so did the
+project's own checks. At the release bars the grade's top reads SIGNOFF FAIL
+for that row alone, 30 checks passing (S29); the 1.15 GHz top's run at the
+release bars was stopped by the machine's memory. Release 1.3 goes out with
+this item open, as every earlier release did.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +710,9 @@ this item open.
      - Level
      - Reason
    * - Static IR drop by the sign-off command
-     - top
-     - A tool row, for the reason given under Power: it read 8.38% (VDD) and
-       7.30% (VSS) again in S10. The project's own check stands in and meets
-       the top's share and the sum (S10: 2.02% and 2.64%).
+     - top, both grades
+     - A tool row, for the reason given under Power: it read 8.41% (VDD) and
+       7.33% (VSS) at 1.15 GHz (S26) and 8.80% and 7.67% at 1.25 GHz (S27),
+       each at a partition's exact centre. The project's own check stands in
+       and meets the top's share and the sum: 2.026% and 2.603% at 1.15 GHz,
+       2.123% and 2.474% at 1.25 GHz.
