@@ -370,9 +370,12 @@ enough for every departure that is not backlogged to leave exactly on time.
 A departure is backlogged when, at its time, an earlier departure of its
 port has not yet been presented, when another departure of its port shares
 its time, or when more than 10 departures of its lane or more than 20 of its
-port fall in the W ticks up to its time, its own included. A port presents
-at most one word a cycle, so departures with equal times leave in
-consecutive cycles.
+port fall in the W ticks up to its time, its own included, or when a
+departure of its port was presented late in the W ticks before its time. The
+lanes pop late while the output is blocked and regain their lead only at
+their spare issue rate, so the first words after a backlog has cleared can
+still leave late. A port presents at most one word a cycle, so departures
+with equal times leave in consecutive cycles.
 
 A departure that leaves the launch queue too late to reach the pins within
 2^33 ticks of its time, with the output free, sets the port's sticky overrun
