@@ -34,6 +34,10 @@ package txs_bench_pkg;
   // leaves unchecked each word due within the issue window after a held word, and those of a lane
   // that is still working off the backlog.
   localparam longint BLOCK_RECOVERY = ISSUE_WINDOW - LAUNCH_LATENCY - ISSUE_INTERVAL;
+  localparam int BACKLOG_LANE_MOST = 10;
+  localparam int BACKLOG_PORT_MOST = 20;
+  localparam longint ARM_LEAD = 1500;
+  localparam longint LOAD_FOLLOW = 5;
 
   typedef struct {
     logic [15:0] address;
@@ -56,6 +60,231 @@ package txs_bench_pkg;
     longint      finish_now;
     realtime     finish_time;
   } bus_transfer_t;
+
+  // presented words of one port against the definition of a backlogged departure
+  class txs_backlog_judge;
+    int          port;
+    bit          recovery_clause = 1;
+    logic [47:0] words [$];
+    int          lanes [$];
+    longint      dues [$];
+    longint      seen_at [$];
+    longint      seen_cycles [$];
+    longint      taken_at [$];
+    int          next_judged = 0;
+    longint      unpresented_due = NEVER;
+    longint      arm_command [$];
+    longint      arm_finish [$];
+    longint      arm_start [$];
+    longint      load_before [$];
+    longint      load_value [$];
+    string       problems [$];
+
+    // tallies
+    int          judged = 0;
+    int          on_time = 0;
+    int          late = 0;
+    int          by_unpresented = 0;
+    int          by_shared = 0;
+    int          by_lane = 0;
+    int          by_port = 0;
+    int          by_recovery = 0;
+    int          by_held = 0;
+    int          by_arming = 0;
+    int          by_load = 0;
+    int          late_backlogged = 0;
+    int          late_excused = 0;
+    int          late_unexcused = 0;
+    int          left_open = 0;
+    longint      worst_late = 0;
+
+    function new(int port);
+      this.port = port;
+    endfunction
+
+    function void record(logic [47:0] word, int lane, longint due, longint timebase, longint cycle);
+      words.push_back(word);
+      lanes.push_back(lane);
+      dues.push_back(due);
+      seen_at.push_back(timebase);
+      seen_cycles.push_back(cycle);
+      taken_at.push_back(-1);
+    endfunction
+
+    function void transfer(logic [47:0] word, longint timebase);
+      int last = words.size() - 1;
+      if (last >= 0 && taken_at[last] < 0 && words[last] === word)
+        taken_at[last] = timebase;
+    endfunction
+
+    function void arming(longint command, longint finish, longint start);
+      arm_command.push_back(command);
+      arm_finish.push_back(finish);
+      arm_start.push_back(start);
+    endfunction
+
+    // An earlier time breaks the order until the port is armed again, so the words before it are
+    // settled and the judge starts afresh.
+    function void timebase_load(longint previous, longint value);
+      if (value > previous + 1) begin
+        load_before.push_back(previous);
+        load_value.push_back(value);
+      end else if (value <= previous)
+        restart();
+    endfunction
+
+    function string time_text(longint value);
+      string name = "S";
+      int latest = -1;
+      foreach (arm_start[index])
+        if (arm_start[index] <= value)
+          latest = index;
+      if (latest < 0)
+        return $sformatf("0x%0h", value);
+      for (int index = 0; index < latest; index++)
+        name = {name, "'"};
+      return $sformatf("%s + %0d", name, value - arm_start[latest]);
+    endfunction
+
+    // every word due before the limit has all of its port's words up to its time beside it
+    function void advance(longint limit);
+      while (next_judged < dues.size() && dues[next_judged] < limit) begin
+        judge(next_judged);
+        next_judged++;
+      end
+    endfunction
+
+    // a departure still unpresented at the close shares its time with the words at that time
+    function void close(bit next_known, longint next_due);
+      if (next_known) begin
+        unpresented_due = next_due;
+        advance(next_due + 1);
+        unpresented_due = NEVER;
+      end else if (dues.size() > 0)
+        advance(dues[dues.size() - 1]);
+      left_open += dues.size() - next_judged;
+      next_judged = dues.size();
+    endfunction
+
+    function void restart();
+      close(0, 0);
+      words.delete();
+      lanes.delete();
+      dues.delete();
+      seen_at.delete();
+      seen_cycles.delete();
+      taken_at.delete();
+      next_judged = 0;
+    endfunction
+
+    function void judge(int index);
+      longint due = dues[index];
+      longint lateness = seen_at[index] - due;
+      int     first_same = index;
+      int     last_same = index;
+      int     lane_count = 0;
+      int     port_count = 0;
+      bit     unpresented = 0;
+      bit     shared;
+      bit     recovery = 0;
+      bit     held = 0;
+      bit     armed = 0;
+      bit     loaded = 0;
+      bit     backlogged;
+      bit     excused;
+      string  text;
+
+      // time shared
+      while (first_same > 0 && dues[first_same - 1] == due)
+        first_same--;
+      while (last_same + 1 < dues.size() && dues[last_same + 1] == due)
+        last_same++;
+      shared = (last_same > first_same || due == unpresented_due);
+
+      // earlier departure not presented by its time
+      for (int other = first_same - 1; other >= 0 && seen_at[other] >= due; other--)
+        if (dues[other] < due)
+          unpresented = 1;
+
+      // lane and port counts in the W ticks up to its time
+      for (int other = last_same; other >= 0 && dues[other] > due - ISSUE_WINDOW; other--)
+        if (dues[other] <= due) begin
+          port_count++;
+          if (lanes[other] == lanes[index])
+            lane_count++;
+        end
+
+      // a late presentation in the W ticks before its time
+      for (int other = index - 1; other >= 0 && seen_at[other] >= due - ISSUE_WINDOW; other--)
+        if (seen_at[other] < due && seen_at[other] > dues[other])
+          recovery = 1;
+
+      // output held by the word before
+      if (index > 0 && seen_at[index - 1] < due && (taken_at[index - 1] < 0 || taken_at[index - 1] >= due))
+        held = 1;
+
+      // arming, and later timebase loads
+      foreach (arm_command[arm])
+        if ((seen_at[index] >= arm_command[arm] && seen_at[index] <= arm_finish[arm]) ||
+            (seen_at[index] > arm_finish[arm] && due < arm_command[arm] + ARM_LEAD))
+          armed = 1;
+      foreach (load_value[load])
+        if ((due > load_before[load] && due < load_value[load]) ||
+            (due >= load_value[load] && due <= load_value[load] + LOAD_FOLLOW && lateness <= LOAD_FOLLOW + 1))
+          loaded = 1;
+
+      backlogged = unpresented || shared || lane_count > BACKLOG_LANE_MOST || port_count > BACKLOG_PORT_MOST ||
+                   (recovery_clause && recovery);
+      excused = held || armed || loaded;
+      judged++;
+      by_unpresented += unpresented;
+      by_shared += shared;
+      by_lane += (lane_count > BACKLOG_LANE_MOST);
+      by_port += (port_count > BACKLOG_PORT_MOST);
+      by_recovery += recovery;
+      by_held += held;
+      by_arming += armed;
+      by_load += loaded;
+      if (lateness <= 0) begin
+        on_time += (lateness == 0);
+        return;
+      end
+      late++;
+      if (lateness > worst_late)
+        worst_late = lateness;
+      if (backlogged) begin
+        late_backlogged++;
+        return;
+      end
+      if (excused) begin
+        late_excused++;
+        return;
+      end
+      late_unexcused++;
+      text = $sformatf("port %0d: %s of lane %0d stream %0d due %s presented at %s in cycle %0d, %0d tick%s late and not backlogged;",
+                       port, word_text(words[index]), lanes[index], int'(words[index][45:37]), time_text(due),
+                       time_text(seen_at[index]), seen_cycles[index], lateness, lateness == 1 ? "" : "s");
+      text = {text, $sformatf(" checked: no earlier word unpresented at its time, no other word at its time, %0d of its lane and %0d of its port in the %0d ticks up to its time (most %0d and %0d),",
+                              lane_count, port_count, ISSUE_WINDOW, BACKLOG_LANE_MOST, BACKLOG_PORT_MOST)};
+      if (recovery_clause)
+        text = {text, $sformatf(" no late presentation in the %0d ticks before its time,", ISSUE_WINDOW)};
+      else
+        text = {text, $sformatf(" late presentation in the %0d ticks before its time not checked (%s),", ISSUE_WINDOW,
+                                recovery ? "one there" : "none there")};
+      text = {text, " output not held, not within arming or a timebase load"};
+      problems.push_back(text);
+    endfunction
+
+    function string summary();
+      return $sformatf({"backlog: port %0d: %0d words judged, %0d on time, %0d late (at most %0d ticks); backlogged: %0d earlier word ",
+                        "unpresented, %0d time shared, %0d lane count, %0d port count, %0d after a late presentation%s; excused: ",
+                        "%0d output held, %0d arming, %0d timebase load; late: %0d backlogged, %0d excused, %0d not backlogged; ",
+                        "%0d left open at the end"},
+                       port, judged, on_time, late, worst_late, by_unpresented, by_shared, by_lane, by_port, by_recovery,
+                       recovery_clause ? "" : " (clause off)", by_held, by_arming, by_load, late_backlogged,
+                       late_excused, late_unexcused, left_open);
+    endfunction
+  endclass
 
   class txs_bench;
     virtual txs_bench_if vif;
@@ -210,6 +439,10 @@ package txs_bench_pkg;
     longint  stall_from [PORTS];
     longint  stall_until [PORTS];
 
+    // departures judged against the definition of a backlogged one
+    bit      judge_backlog = 0;
+    txs_backlog_judge backlog [PORTS];
+
     function new(virtual txs_bench_if vif);
       this.vif = vif;
       for (int port = 0; port < PORTS; port++) begin
@@ -239,8 +472,41 @@ package txs_bench_pkg;
           access_open[port][lane] = 0;
       end
       registers = new(2);
-      for (int port = 0; port < PORTS; port++)
+      for (int port = 0; port < PORTS; port++) begin
         trackers[port] = new(port, 2);
+        backlog[port] = new(port);
+      end
+    endfunction
+
+    function void report_backlog(int port);
+      while (backlog[port].problems.size() > 0) begin
+        string problem = backlog[port].problems[0];
+        backlog[port].problems.delete(0);
+        fail(problem);
+      end
+    endfunction
+
+    // Words presented while the port arms are settled once the arming is known.
+    function void judge_presented(int port, logic [47:0] word, departure_t matched);
+      backlog[port].record(word, matched.lane, matched.due, now, cycle);
+      if (!trackers[port].arming)
+        backlog[port].advance(matched.due);
+      report_backlog(port);
+    endfunction
+
+    function void close_backlog(int port);
+      int lane;
+      int stream;
+      longint due;
+      bit known = !port_lost[port] && trackers[port].next_departure(lane, stream, due);
+      if (!port_lost[port] && trackers[port].idle()) begin
+        known = 1;
+        due = NEVER;
+      end
+      backlog[port].close(known, due);
+      report_backlog(port);
+      if (backlog[port].judged + backlog[port].left_open > 0)
+        $display("%s", backlog[port].summary());
     endfunction
 
     function void report_tracker(int port);
@@ -398,6 +664,8 @@ package txs_bench_pkg;
       record_pop(port, matched);
       if (!timed)
         return;
+      if (judge_backlog)
+        judge_presented(port, word, matched);
       settle_flag(port, matched);
       if (port == timing_port)
         judge_timing(word, matched);
@@ -627,6 +895,8 @@ package txs_bench_pkg;
         transfers[port]++;
         if (port == timing_port)
           timing_transfer();
+        if (judge_backlog)
+          backlog[port].transfer(word, now);
         // The first departure after core_rst_n places the timebase, which the test corrects a few cycles later.
         if (find_timebase_offset && timebase_offset_found)
           trackers[port].transfer_taken(word, seen + timebase_offset, timed && load_cycle,
@@ -697,6 +967,7 @@ package txs_bench_pkg;
         if (core_since_fall == 2)
           for (int port = 0; port < PORTS; port++) begin
             trackers[port].core_reset();
+            backlog[port].restart();
             voided[port] = 0;
             flagged[port] = 0;
             pops_from(port, 0);
@@ -712,6 +983,8 @@ package txs_bench_pkg;
           load_cycle = 1;
           before_load = now;
           now = longint'(vif.tsu_time);
+          for (int port = 0; port < PORTS; port++)
+            backlog[port].timebase_load(before_load, now);
         end else
           now = now + 1;
       end
@@ -1148,6 +1421,7 @@ package txs_bench_pkg;
       expect_response(list[2], ACCESS_CORE);
       arm_command_now[port] = list[2].start_now;
       trackers[port].arm_end(start_bits[34:0], now, list[2].finish_time, list[2].start_now);
+      backlog[port].arming(list[2].start_now, list[2].finish_now, start);
       pops_from(port, arm_command_now[port] + ARM_LIMIT_CYCLES);
       rearmed_since_void[port] = 1;
       overrun_expected[port] = 0;
@@ -3137,6 +3411,10 @@ package txs_bench_pkg;
       departure_trace = $test$plusargs("departure_trace");
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
+      judge_backlog = $test$plusargs("judge_backlog");
+      if ($test$plusargs("judge_backlog_without_recovery"))
+        for (int port = 0; port < PORTS; port++)
+          backlog[port].recovery_clause = 0;
       random_state = random_state ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
       void'(next_random());
       void'($value$plusargs("watchdog_ns=%f", limit_ns));
@@ -3174,6 +3452,9 @@ package txs_bench_pkg;
         "paced": test_paced();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
+      if (judge_backlog)
+        for (int port = 0; port < PORTS; port++)
+          close_backlog(port);
       for (int port = 0; port < PORTS; port++) begin
         report_tracker(port);
         if (trackers[port].reads_open())
