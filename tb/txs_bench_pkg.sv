@@ -34,6 +34,7 @@ package txs_bench_pkg;
   // leaves unchecked each word due within the issue window after a held word, and those of a lane
   // that is still working off the backlog.
   localparam longint BLOCK_RECOVERY = ISSUE_WINDOW - LAUNCH_LATENCY - ISSUE_INTERVAL;
+  localparam int READY_SPANS = 4;
   localparam int BACKLOG_LANE_MOST = 10;
   localparam int BACKLOG_PORT_MOST = 20;
   localparam longint ARM_LEAD = 1500;
@@ -379,6 +380,7 @@ package txs_bench_pkg;
     longint  transfers [PORTS];
     longint  presented [PORTS];
     bit      strict [PORTS];
+    bit      exact_release [PORTS];
     int      starve [PORTS];
     int      ready_mode [PORTS];
     int      ready_low_left [PORTS];
@@ -438,6 +440,9 @@ package txs_bench_pkg;
     longint  timing_taken [$];
     longint  stall_from [PORTS];
     longint  stall_until [PORTS];
+    int      span_port [$];
+    longint  span_from [$];
+    longint  span_until [$];
 
     // departures judged against the definition of a backlogged one
     bit      judge_backlog = 0;
@@ -453,6 +458,7 @@ package txs_bench_pkg;
         transfers[port] = 0;
         presented[port] = 0;
         strict[port] = 1;
+        exact_release[port] = 1;
         starve[port] = 0;
         ready_mode[port] = READY_RANDOM;
         ready_low_left[port] = 0;
@@ -600,8 +606,8 @@ package txs_bench_pkg;
       int lane;
       int stream;
       longint due;
-      if (port_lost[port] || is_voided(port) || trackers[port].arming || !presented_at_arm_end(port) ||
-          cycle <= released_cycle[port] + RELEASE_LATENCY)
+      if (!exact_release[port] || port_lost[port] || is_voided(port) || trackers[port].arming ||
+          !presented_at_arm_end(port) || cycle <= released_cycle[port] + RELEASE_LATENCY)
         return;
       if (!trackers[port].next_departure(lane, stream, due) || due > now || access_open[port][lane])
         return;
@@ -998,6 +1004,12 @@ package txs_bench_pkg;
           READY_ALWAYS: vif.dep_ready[port] = 1;
           READY_NEVER: vif.dep_ready[port] = 0;
           READY_STALL: vif.dep_ready[port] = (now < stall_from[port] || now >= stall_until[port]);
+          READY_SPANS: begin
+            vif.dep_ready[port] = 1;
+            foreach (span_port[span])
+              if (span_port[span] == port && now >= span_from[span] && now < span_until[span])
+                vif.dep_ready[port] = 0;
+          end
           default: begin
             if (ready_low_left[port] > 0) begin
               vif.dep_ready[port] = 0;
@@ -3361,6 +3373,105 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // Six endless streams of port 0 over the three lanes, with dep0_ready low for 3,000 cycles in every
+    // 6,000, so that each stall leaves a backlog that the lanes work off after it. +recovery_random=1 draws
+    // the streams of every lane and stalls of random lengths instead.
+    task test_recovery();
+      int     random_draw = 0;
+      int     frame_gap [6] = '{8, 9, 10, 11, 12, 13};
+      int     burst_size [6] = '{1, 2, 3, 1, 2, 3};
+      int     burst_gap [6] = '{37, 50, 63, 76, 89, 102};
+      // The first stall begins this many ticks before S. With it the word at S + 14,432 leaves a tick late
+      // with only a late presentation in the 32 ticks before it to excuse it.
+      longint stall_lead = 2528;
+      longint start;
+      longint last;
+      void'($value$plusargs("recovery_random=%d", random_draw));
+      void'($value$plusargs("stall_lead=%d", stall_lead));
+      start_up(64'h0000_0001_6000_0000 + longint'(seed) * 64'h100);
+      if (lanes < 3)
+        fail($sformatf("test error: recovery needs three lanes, CONFIG gives %0d", lanes));
+      judge_backlog = 1;
+
+      // The release checks bound each pop by the issue rules alone, while a lane working off a stall also
+      // waits for room in its output queue, so they would fault words that the backlog judge excuses.
+      strict[0] = 0;
+      exact_release[0] = 0;
+
+      if (random_draw == 0) begin
+        for (int index = 0; index < 6; index++)
+          context_write(0, index % 3, 30 * index, make_context(frame_gap[index], burst_size[index],
+                                                               burst_gap[index], 0, 1));
+        start = now + 1600;
+        last = start + 21000;
+        for (longint from = start - stall_lead; from < last - 3000; from += 6000) begin
+          span_port.push_back(0);
+          span_from.push_back(from);
+          span_until.push_back(from + 3000);
+        end
+      end else begin
+        recovery_streams();
+        start = now + 1600 + random_range(0, 1);
+        last = start + 40000;
+        recovery_stalls(start - random_range(0, 1500), last - 4000);
+      end
+
+      // no access after arming
+      ready_mode[0] = READY_SPANS;
+      arm_port(0, start, 0);
+      wait_until(last);
+      foreach (span_port[span])
+        $display("recovery: dep0_ready low from S %s %0d for %0d cycles", span_from[span] < start ? "-" : "+",
+                 span_from[span] < start ? start - span_from[span] : span_from[span] - start,
+                 span_until[span] - span_from[span]);
+      final_checks();
+    endtask
+
+    // Every stream keeps a mean gap of at least 12 ticks and every lane a mean rate of at most 0.3 words
+    // a cycle, so that the lanes regain their lead after a stall.
+    task recovery_streams();
+      real total = 0;
+      for (int lane = 0; lane < 3; lane++) begin
+        bit  used [int];
+        real rate = 0;
+        int  count = random_range(1, 6);
+        for (int index = 0; index < count; index++) begin
+          int  stream = random_range(0, STREAMS - 1);
+          int  frames = random_range(0, 4);
+          int  frame_gap = random_range(8, 40);
+          int  burst_gap = random_range(8, 300);
+          int  burst = (frames == 0) ? 1 : frames;
+          real stream_rate = real'(burst) / real'((burst - 1) * frame_gap + burst_gap);
+          if (used.exists(stream) || stream_rate > 1.0 / 12 || rate + stream_rate > 0.3)
+            continue;
+          used[stream] = 1;
+          rate += stream_rate;
+          context_write(0, lane, stream, make_context(frame_gap, frames, burst_gap, 0, 1));
+          $display("recovery: lane %0d stream %0d, inter-frame gap %0d, burst size %0d, inter-burst gap %0d", lane,
+                   stream, frame_gap, frames, burst_gap);
+        end
+        total += rate;
+      end
+      $display("recovery: mean rate %0.3f words a cycle", total);
+    endtask
+
+    // stalls of a few cycles, of hundreds and of thousands, with dep0_ready high between them
+    task recovery_stalls(longint first, longint stop);
+      longint from = first;
+      while (from < stop) begin
+        longint length;
+        case (next_random() % 3)
+          0: length = random_range(1, 16);
+          1: length = random_range(17, 400);
+          default: length = random_range(401, 3000);
+        endcase
+        span_port.push_back(0);
+        span_from.push_back(from);
+        span_until.push_back(from + length);
+        from += length + random_range(100, 4000);
+      end
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -3450,6 +3561,7 @@ package txs_bench_pkg;
         "busy_lane": test_busy_lane();
         "ready_stall": test_ready_stall();
         "paced": test_paced();
+        "recovery": test_recovery();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
