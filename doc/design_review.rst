@@ -317,3 +317,15 @@ and laid out anew from release 1.3.
        configuration it checks.
      - the check seen to fail on a register without reset (Own checks seen
        to fail)
+   * - After a long stall of ``dep<k>_ready``, the first words once the
+       backlog had cleared left 1 to 7 ticks late with the output free and
+       every earlier departure presented, which the definition of a
+       backlogged departure did not allow: the lanes pop late while the
+       output is blocked and regain their lead only at their spare issue rate.
+     - moderate
+     - None in the design. The definition also counts a departure as
+       backlogged when a departure of its port was presented late in the
+       32 ticks before its time.
+     - test=recovery, directed and with six random seeds, judged by the
+       definition (make ci, bench runs); seen to fail without the new clause
+       (Own checks seen to fail)

@@ -164,3 +164,9 @@ ECO 1's own checks
        seed 7, ``+paced_lane=12`` seed 11, ``+paced_lane=16
        +paced_port=32`` seed 1)
      - 17, 29 and 874 words after their time, BENCH FAIL each
+   * - The testbench's judge by the definition of a backlogged departure
+       (``+judge_backlog``)
+     - the ``recovery`` run judged without the definition's last clause
+       (``+judge_backlog_without_recovery``)
+     - "lane 2 stream 60 due S + 14432 presented at S + 14433 in cycle
+       16825, 1 tick late and not backlogged", BENCH FAIL (1 errors)

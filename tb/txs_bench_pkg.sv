@@ -3175,8 +3175,9 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
-    // A light stream in lane 2 beside busy streams in lane 1, with dep_ready held at 1. Every stream
-    // leaves once in each frame gap, so no stream is backlogged and every word must leave at its time.
+    // A light stream in lane 2 beside busy streams in lane 1, with dep_ready held at 1. The busy lane
+    // exceeds the lane count of a backlogged departure, but the run still holds every word to its time,
+    // which is stricter than the specification and which the design meets.
     task test_busy_lane();
       int     busy_streams = 3;
       int     busy_gap = 8;
