@@ -228,6 +228,14 @@ GATE_SIM_TESTS ?= config arm workload
 gate-sim-$(TOP): $(BUILD)/$(TOP)/synth.v $(BUILD)/$(TOP)/final.v
 	GATE_SIM="$(GATE_SIM_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/gate_sim.py --build $(BUILD) --tests $(GATE_SIM_TESTS)
 
+# the X-check bench in four states on the synthesized top and partitions,
+# at the grade's period when a grade is given
+.PHONY: reset-xcheck-gates
+XCHECK_GATES_DESIGN = $(if $(GRADE),$(CHECK_DESIGN),$(DESIGN_JSON))
+reset-xcheck-gates: $(BUILD)/$(TOP)/synth.v $(BUILD)/$(PARTITION)/synth.v $(if $(GRADE),$(abspath $(CHECK_DESIGN)))
+	XCHECK_GATES_DIR=$(BUILD)/reset_xcheck_gates XCHECK_GATES_BUILD=$(BUILD) XCHECK_GATES_DESIGN=$(XCHECK_GATES_DESIGN) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) bash tools/reset_xcheck_gates.sh
+
 # flat timing across the partition copies, against the top's view of them
 .PHONY: flat-timing
 flat-timing: $(foreach level,$(TOP) $(PARTITION),$(BUILD)/$(level)/final.spef) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) \
