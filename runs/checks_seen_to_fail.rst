@@ -38,6 +38,38 @@ Each of the project's own checks was run once on a bad input to see it fail.
        passed
      - "dep0_valid is x" first at 17.835 ns, BENCH FAIL (1380 errors) in
        each of the three X-check runs; 12 passed, 3 failed, exit 1
+   * - X-check bench, departure data (tb/reset_xcheck_tb.sv)
+     - ``+fault=dep_data``: bit 20 of ``dep2_data`` forced to X for one
+       core cycle while ``dep2_valid`` is 1
+     - "dep2_data is a2e000X04912 with dep2_valid at 1" at 4086.825 ns,
+       BENCH FAIL (1 errors); on the synthesized netlists 5 errors, since
+       there the forced net is also the pin register's output, which holds
+       the X until the word is taken
+   * - X-check bench, register reads
+     - ``+fault=register``: bit 9 of ``ahb_hrdata`` forced to X in the
+       read of ``PORT3_START_HI`` after power-up; ``+fault=register_value``:
+       bit 0 forced to 1 in the read of ``PORT5_COUNT``
+     - "PORT3_START_HI reads 0x00000X00 after power-up, expected 0x00000000
+       on bits 0xffffffff"; "PORT5_COUNT reads 0x00000001 after power-up,
+       expected 0x00000000 on bits 0xffffffff"; BENCH FAIL (1 errors) each
+   * - X-check bench, the first edges of a later reset
+     - ``+fault=reset_edge``: ``dep4_valid`` forced to X across the first
+       edge of the core reset alone; ``+fault=fabric_edge``: ``ahb_hresp``
+       across the first edge of the fabric reset alone
+     - "dep4_valid is x at edge 1 of core_rst_n"; "ahb_hresp is x at edge 1
+       of hresetn"; BENCH FAIL (1 errors) each, in the RTL and on the
+       synthesized netlists; a copy of the bench with the earlier rules for
+       the first edges passed both
+   * - Gate-level X-check (tools/reset_xcheck_gates.sh)
+     - a copy of the top's synthesized netlist in which
+       ``u_ahb_slave.ready_reg`` takes its next state through copies of the
+       five gates before its D pin that read the fabric reset, with the
+       reset tied inactive; the RTL with the same register outside its
+       reset ran through the reset checks
+     - "ahb_hreadyout is x at edge 3 of hresetn" at 7.150 ns in each of
+       the three seeds, 0 passed, 3 failed, exit 1; the RTL copy's three
+       X-check runs gave BENCH PASS, and its two-state reset runs failed 9 of
+       12
    * - Scan shift simulation (scripts/scan_shift.py)
      - a copy of the partition's routed netlist with the scan input of one
        flop of chain 3 reconnected to the flop before its neighbour, and a
