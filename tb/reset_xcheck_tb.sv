@@ -39,10 +39,16 @@ module reset_xcheck_tb;
   real         core_period = 0.8695;
   string       fault = "";
 
+  // Edges are placed from time zero, not one half period after the last, so
+  // the 1 ps rounding does not stretch the period (869.5 ps would run at 870).
   initial begin
+    realtime edge_at = 0;
     void'($value$plusargs("period_ns=%f", core_period));
     $display("core_clk period %0.4f ns", core_period);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      edge_at += core_period / 2.0;
+      #(edge_at - $realtime) core_clk = ~core_clk;
+    end
   end
 
   initial begin
