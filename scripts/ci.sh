@@ -64,6 +64,7 @@ step scan-sim-txs_port make BUILD="$BUILD" THREADS="$THREADS" scan-sim-txs_port
 step scan-sim-burnet_txs make BUILD="$BUILD" THREADS="$THREADS" scan-sim-burnet_txs
 step flat-timing make BUILD="$BUILD" THREADS="$THREADS" flat-timing
 step reset-checks bash tools/reset_checks.sh
+step reset-xcheck-gates make BUILD="$BUILD" THREADS="$THREADS" reset-xcheck-gates
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -74,6 +74,7 @@ if [ "$RELEASE" = 1g25 ]; then
                      "equiv-txs_port grade equiv-txs_port" \
                      "equiv-burnet_txs grade equiv-burnet_txs" \
                      "reset-checks grade reset-checks-grade" \
+                     "reset-xcheck-gates grade reset-xcheck-gates" \
                      "bench-runs env BENCH_RUNS_DIR=$BUILD/1g25/checks/bench_runs BENCH_RUNS_DESIGN=$BUILD/1g25/designs/burnet_txs.json bash tools/bench_runs.sh" \
                      "flat-timing grade flat-timing-grade" \
                      "gate-sim-burnet_txs grade gate-sim-grade" \
@@ -120,6 +121,7 @@ background signoff-burnet_txs signoff_level burnet_txs &
                  "equiv-txs_port layout equiv-txs_port" \
                  "equiv-burnet_txs layout equiv-burnet_txs" \
                  "reset-checks bash tools/reset_checks.sh" \
+                 "reset-xcheck-gates layout reset-xcheck-gates" \
                  "bench-runs env BENCH_RUNS_DIR=$BUILD/bench_runs bash tools/bench_runs.sh" \
                  "flat-timing layout flat-timing" \
                  "timing-reports layout timing-reports" \
