@@ -33,11 +33,16 @@ module burnet_txs_tb;
   end
 
   // clocks
+  // Edges are placed from the first, not one half period after the last, so
+  // the 1 ps rounding does not stretch the period (869.5 ps would run at 870).
   initial begin
+    realtime edge_at = 0.2;
     void'($value$plusargs("period_ns=%f", core_period));
-    #(0.2);
-    forever
-      #(core_period / 2.0) pins.core_clk = ~pins.core_clk;
+    #(edge_at);
+    forever begin
+      edge_at += core_period / 2.0;
+      #(edge_at - $realtime) pins.core_clk = ~pins.core_clk;
+    end
   end
 
   initial begin
