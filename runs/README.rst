@@ -434,3 +434,25 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 30,915 and 327,613 (dies)
+   * - R16
+     - both, both grades
+     - a clean checkout of 8352d4b through the CI script with an empty
+       home, 19 of 19 steps, and all four layouts rebuilt byte for byte
+       (``r16_release_1.3_rebuild.rst``)
+     - as R15
+     -
+     - as R15
+     -
+     -
+     -
+   * - R17
+     - burnet_txs, both grades
+     - every word of the bench runs judged by the backlog definition, 21 of
+       21; the X-check on the synthesized netlists, 3 of 3
+       (``r17_backlog_judge_and_gate_xcheck.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
