@@ -91,3 +91,8 @@ and S26 (partition 14, 90 and 96; top as listed in the specification).
 Not checked: ``scan_out`` in the X-check, the outputs in the first two
 edges of the power-up reset, and the X-check's traffic with a loop limit or
 a ``tsu_start`` load.
+
+A clean clone of 72d29c1 passed the CI script with an empty home folder,
+20 of 20 steps in 38 minutes, the bench runs (21 of 21) and the gate-level
+X-check (3 of 3) among them, and rebuilt both levels' 1.15 GHz layouts
+(DEF and GDS) byte for byte with R15's.
