@@ -699,8 +699,8 @@ at 1.25 GHz, and SIGNOFF PASS at their release bars, S28). Neither top is,
 and neither can be while the sign-off command's ``ir`` row stands. Every
 other check of each top passed (S26, S27: SIGNOFF OPEN), and so did the
 project's own checks. At the release bars the grade's top reads SIGNOFF FAIL
-for that row alone, 30 checks passing (S29); the 1.15 GHz top's run at the
-release bars was stopped by the machine's memory. Release 1.3 goes out with
+for that row alone, 30 checks passing (S29), and the 1.15 GHz top too,
+29 checks passing (S30). Release 1.3 goes out with
 this item open, as every earlier release did.
 
 .. list-table::

@@ -456,3 +456,14 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      -
+   * - S30
+     - burnet_txs
+     - the 1.15 GHz top at the release bars, alone: SIGNOFF FAIL on the
+       ``ir`` tool row alone, 29 checks passing
+       (``s30_top_release_bars.rst``)
+     - met (latches at 0)
+     - 0
+     - +19.1
+     - 0
+     - 0 judged
+     - 327,613 (die)
