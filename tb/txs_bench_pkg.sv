@@ -3474,6 +3474,36 @@ package txs_bench_pkg;
     endtask
 
     // random traffic and configuration
+    // Each load repeats the count, so the timebase runs on unchanged. The first load carries out of
+    // the low 24 bits of the launch queues' copy and the second does not, and both come while every
+    // port's launch queue holds words ahead of their time.
+    task test_resync();
+      longint boundary = 64'h0000_0012_3500_0000;
+      longint start;
+      start_up(boundary - 36000);
+      for (int port = 0; port < PORTS; port++)
+        for (int lane = 0; lane < lanes; lane++)
+          for (int index = 0; index < 3; index++)
+            context_write(port, lane, 40 * port + 8 * lane + index,
+                          make_context(24 + 4 * index + lane, 2, 90 + 10 * port + 6 * index, 0, 1));
+      all_ready(READY_ALWAYS);
+      start = now + 1600;
+      for (int port = 0; port < PORTS; port++)
+        arm_port(port, start + port);
+      for (int port = 0; port < PORTS; port++)
+        wait_armed(port);
+
+      // carry into the upper half
+      wait_until(boundary - 4);
+      load_timebase(boundary - 2);
+      core_cycles(3000);
+
+      // no carry
+      load_timebase(now + 2);
+      core_cycles(3000);
+      final_checks();
+    endtask
+
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
       for (int port = 0; port < PORTS; port++)
@@ -3563,6 +3593,7 @@ package txs_bench_pkg;
         "ready_stall": test_ready_stall();
         "paced": test_paced();
         "recovery": test_recovery();
+        "resync": test_resync();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
