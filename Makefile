@@ -276,6 +276,12 @@ bumps: $(BUILD)/$(TOP)/4_place.def scripts/bump_sources.py
 tool-versions:
 	$(TOOL_VERSIONS)
 
+# bridge mutants against the RTL, with sby
+formal:
+	$(MAKE) -C formal
+
+.PHONY: formal
+
 include flow/timing_reports.mk
 include flow/handoff.mk
 include flow/ir.mk
