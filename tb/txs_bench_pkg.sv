@@ -3473,7 +3473,6 @@ package txs_bench_pkg;
       end
     endtask
 
-    // random traffic and configuration
     // Each load repeats the count, so the timebase runs on unchanged. The first load carries out of
     // the low 24 bits of the launch queues' copy and the second does not, and both come while every
     // port's launch queue holds words ahead of their time.
@@ -3504,6 +3503,7 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
       for (int port = 0; port < PORTS; port++)
