@@ -74,7 +74,8 @@
       "+test=sweep_core",
       "+test=sweep_fabric",
       "+test=sweep_both",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=resync"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,7 +62,8 @@
       "+test=sweep_core",
       "+test=sweep_fabric",
       "+test=sweep_both",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=resync"
     ],
     "instance": "dut.u_port0"
   },
