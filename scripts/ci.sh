@@ -40,6 +40,9 @@ step function-burnet_txs signoff_step burnet_txs lock,design,bench,coverage,muta
 # the testbench runs that sign-off's bench leaves out
 step bench-runs env BENCH_RUNS_DIR="$BUILD/bench_runs" bash tools/bench_runs.sh
 
+# the bridge mutants proved against the RTL
+step formal make BUILD="$BUILD" formal
+
 # the 1.25 GHz grade: the lock, design and bench checks of both levels'
 # configurations, on their design descriptions at the grade's period; the
 # grade's layouts run in make signoff-1g25, since CI would outgrow its time

@@ -123,6 +123,7 @@ background signoff-burnet_txs signoff_level burnet_txs &
                  "reset-checks bash tools/reset_checks.sh" \
                  "reset-xcheck-gates layout reset-xcheck-gates" \
                  "bench-runs env BENCH_RUNS_DIR=$BUILD/bench_runs bash tools/bench_runs.sh" \
+                 "formal layout formal" \
                  "flat-timing layout flat-timing" \
                  "timing-reports layout timing-reports" \
                  "gate-sim-burnet_txs layout gate-sim-burnet_txs" \
