@@ -836,9 +836,13 @@ Mutants that no port sees
 -------------------------
 
 The sign-off mutation check leaves survivors within its bars. Those below
-change nothing that a port can show, for the reason given, which comes from
-a reading of the RTL and its netlist, and for top 3 from traced runs too.
-Numbers are those of the last run at each level.
+change nothing that a port can show, for the reason given. For top 12 and
+105 the reason is proved: ``make formal`` compares the bridge's core side
+with each mutant under the handshake of the bridge's two sides, from reset
+with every flop at 0, and finds every output equal where the fabric side
+takes it. The other reasons come from a reading of the RTL and its netlist,
+and for top 3 from traced runs too. Numbers are those of the last run at
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -884,14 +888,6 @@ Numbers are those of the last run at each level.
      - The held port is loaded with the request toggle and changes only at
        the next request, which waits for this access to finish, so the
        field holds the same value at decode either way.
-   * - Top 109: bit 39 of the launch queues' copy of the timebase taken as
-       1 at a load without a carry from the low half
-     - The launch queues count 2^39 ticks ahead of the pins' timebase
-     - Each entry's time is extended to 48 bits from that same copy, so
-       every release and order decision compares two values with the same
-       offset, and only the low 35 bits meet the partitions' times. The
-       48-bit wrap moves with the copy and is handled there as at the true
-       one.
    * - Partition 14: the reset of one lane's access-open flag inverted
      - The flag is never set outside reset, so a waiting access starts again
        in each free issue slot until the port's request drops

@@ -202,3 +202,14 @@ ECO 1's own checks
        (``+judge_backlog_without_recovery``)
      - "lane 2 stream 60 due S + 14432 presented at S + 14433 in cycle
        16825, 1 tick late and not backlogged", BENCH FAIL (1 errors)
+   * - The bridge mutant proofs (``make formal``)
+     - the response compared in every cycle, not only where the fabric side
+       takes it (task ``word1_always``, run in every call and expected to
+       fail); a second mutant that drops the write of word 1 altogether; a
+       mutant that loads the inverted port in place of the held one
+     - a failed assertion at step 10, step 14 and step 4 of the proof
+   * - The ``resync`` run of the sign-off bench
+     - a copy of the RTL with bit 39 of the launch queues' timebase copy
+       set at each load without a carry (top mutant 109)
+     - "departure due at 0x1235000004 not presented by 0x1235000004 with
+       the output free", BENCH FAIL (12 errors); the RTL passes
