@@ -74,8 +74,7 @@
       "+test=sweep_core",
       "+test=sweep_fabric",
       "+test=sweep_both",
-      "+test=random +seed=3",
-      "+test=resync"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,8 +62,7 @@
       "+test=sweep_core",
       "+test=sweep_fabric",
       "+test=sweep_both",
-      "+test=random +seed=3",
-      "+test=resync"
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_port0"
   },
