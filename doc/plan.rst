@@ -841,8 +841,13 @@ change nothing that a port can show, for the reason given. For top 12 and
 with each mutant under the handshake of the bridge's two sides, from reset
 with every flop at 0, and finds every output equal where the fabric side
 takes it. The other reasons come from a reading of the RTL and its netlist,
-and for top 3 from traced runs too. Numbers are those of the last run at
-each level.
+and for top 3 from traced runs too. Top 109 (bit 39 of the launch queues'
+copy of the timebase set at a load without a carry) is seen at the ports and
+is not in the list: the ``resync`` run, which loads the timebase with the
+count it already holds while words are queued ahead of their time, fails on
+it. That run is one of the bench runs outside the sign-off bench, which
+takes twelve runs at most, so the sign-off check still counts 109 among its
+survivors. Numbers are those of the last run at each level.
 
 .. list-table::
    :header-rows: 1

@@ -467,3 +467,15 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 0
      - 0 judged
      - 327,613 (die)
+   * - R18
+     - burnet_txs
+     - the top's six mutant survivors built again by hand: 109 killed by
+       the new ``resync`` run, 12 and 105 proved unseen by ``make
+       formal``, 3, 7 and 108 left to reading
+       (``r18_top_mutant_survivors.rst``)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -208,7 +208,7 @@ ECO 1's own checks
        fail); a second mutant that drops the write of word 1 altogether; a
        mutant that loads the inverted port in place of the held one
      - a failed assertion at step 10, step 14 and step 4 of the proof
-   * - The ``resync`` run of the sign-off bench
+   * - The ``resync`` run (bench runs outside sign-off's bench)
      - a copy of the RTL with bit 39 of the launch queues' timebase copy
        set at each load without a carry (top mutant 109)
      - "departure due at 0x1235000004 not presented by 0x1235000004 with
