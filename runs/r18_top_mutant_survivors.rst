@@ -55,3 +55,8 @@ sign-off command's design check failed (bench/runs: 13 runs, at most 12).
 It runs among the bench runs of ``tb/runs.lst`` (22 of 22 pass at 869.5 ps
 and at 800 ps), and the sign-off check still counts 109 among its
 survivors.
+
+A clean clone of 9fe3c36, the last commit that changes a check, passed the
+CI script with an empty home folder, 21 of 21 steps in 44 minutes, ``make
+formal`` and the 22 bench runs among them, and rebuilt both levels'
+1.15 GHz layouts (DEF and GDS) byte for byte with R15's.
