@@ -1350,6 +1350,8 @@ package txs_bench_pkg;
     endtask
 
     // context access
+    bus_transfer_t last_command;
+
     task context_write(int port, int lane, int stream, stream_context_t value, bit expect_refusal = 0);
       bus_transfer_t list [$];
       logic [127:0] bits = context_bits(value);
@@ -1362,6 +1364,7 @@ package txs_bench_pkg;
       else
         list.push_back(tracked(transfer(ADDR_CTX_CMD, 1, 32'd1), port, lane, stream, 1, value));
       bus_run(list);
+      last_command = list[5];
       for (int index = 0; index < 5; index++) begin
         expect_response(list[index], ACCESS_FABRIC);
         apply_transfer(list[index]);
@@ -1395,6 +1398,7 @@ package txs_bench_pkg;
       for (int word = 0; word < 4; word++)
         list.push_back(transfer(ADDR_CTX_DATA0 + 16'(4 * word), 0));
       bus_run(list);
+      last_command = list[1];
       expect_response(list[0], ACCESS_FABRIC);
       apply_transfer(list[0]);
       expect_response(list[1], ACCESS_CORE);
@@ -3503,6 +3507,68 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // Software reads or writes the context of a lone lane 0 stream every 100 to 300 cycles, or reads either
+    // of two such streams. Each stream pops once in its 8-cycle loop and so never makes up an issue slot
+    // that it loses, which leaves every word's time to the lane's lead alone. No word is backlogged, so each
+    // must be presented at its time. +context_accesses sets the count.
+    task test_context_access(string kind);
+      int     accesses = 200;
+      int     completed = 0;
+      int     first_error_after = -1;
+      int     errors_before;
+      int     second_gap = 0;
+      int     streams [$] = '{5};
+      stream_context_t settings = make_context(8, 16'hFFFF, 8, 0, 1);
+      string  what = (kind == "writes") ? "writes" : "reads";
+      longint start;
+      void'($value$plusargs("context_accesses=%d", accesses));
+      start_up(64'h0000_0001_7000_0000 + longint'(seed) * 64'h100);
+      context_write(0, 0, 5, settings);
+      if (kind == "two_streams") begin
+        second_gap = 10 + 2 * (seed % 3);
+        context_write(0, 0, 6, make_context(8, 16'hFFFF, second_gap, 0, 1));
+        streams.push_back(6);
+      end
+      all_ready(READY_ALWAYS);
+
+      // the accesses, from S + 1000 on
+      start = now + 2000;
+      arm_port(0, start, 0);
+      start_timing(0, start, "S", NEVER);
+      wait_until(start + 1000);
+      errors_before = error_count;
+      for (int index = 0; index < accesses; index++) begin
+        int stream = streams[random_range(0, streams.size() - 1)];
+        core_cycles(random_range(100, 300));
+        if (first_error_after < 0 && error_count > errors_before)
+          first_error_after = index;
+        if (kind == "writes")
+          context_write(0, 0, stream, settings);
+        else
+          context_check(0, 0, stream);
+        if (last_command.done && !last_command.aborted && !last_command.error)
+          completed++;
+      end
+
+      // The judged span ends with the accesses, and its late words are still presented after it.
+      timing_last = now;
+      wait_until(timing_last + 400);
+      if (first_error_after < 0 && error_count > errors_before)
+        first_error_after = accesses;
+      close_timing(1);
+      if (completed != accesses)
+        fail($sformatf("port 0: %0d of %0d context %s completed", completed, accesses, what));
+      if (trackers[0].reads_open())
+        fail("port 0: a context read of lane 0 was never settled");
+      if (second_gap != 0)
+        $display("context: lane 0 streams 5 and 6, inter-burst gaps 8 and %0d", second_gap);
+      if (first_error_after >= 0)
+        $display("context: %0d %s of lane 0, the first error after %0d of them", accesses, what, first_error_after);
+      else
+        $display("context: %0d %s of lane 0, %0d completed", accesses, what, completed);
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -3594,6 +3660,9 @@ package txs_bench_pkg;
         "paced": test_paced();
         "recovery": test_recovery();
         "resync": test_resync();
+        "context_reads": test_context_access("reads");
+        "context_writes": test_context_access("writes");
+        "context_two_streams": test_context_access("two_streams");
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
