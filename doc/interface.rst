@@ -293,15 +293,19 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Context write to a stream in flight
-     - Held until the stream's write-back, then performed. The lane does not
-       pop a stream while an access to it waits, so the stream's next pop
-       uses the new context.
-   * - Context read of a stream in flight
-     - Held until the write-back, so it returns the counts after the pop.
+   * - Context write to a running stream whose pop is in flight, or issues
+       while the write waits in its lane
+     - Performed at that pop's write-back, in place of the context that the
+       pop stores. The pop, its departure and the next key that it computes
+       use the old context, and the stream's next pop uses the new one. The
+       stream's pops keep their issue slots.
+   * - Context read of a running stream whose pop is in flight, or issues
+       while the read waits in its lane
+     - Performed at that pop's write-back, so it returns the context stored
+       by the pop, with the counts after the pop.
    * - Context access against a saturated lane
-     - Performed by withholding issue slots, at most 24 core cycles later than
-       against a lane with free slots.
+     - Performed by withholding issue slots, at most 24 core cycles after the
+       access reaches its lane.
    * - Context write completing while the stream's pop is being issued
      - Order is free: that pop uses the old or the new context, and every
        pop issued after the write completes uses the new one. A departure is

@@ -160,9 +160,10 @@ hold:
    strict (time, stream) order.
 3. The lane's output queue has room for this departure and every departure
    in flight.
-4. No context access has waited 8 cycles or more for a free slot, and K is
-   not the stream of a waiting context access (see Context access). Both
-   hold during arming too.
+4. No context access has waited 16 cycles or more for a free slot, nor 8
+   cycles or more while K is active and more than 24 ticks after ``now``, and
+   K is not a pending entry for the stream of a waiting context access (see
+   Context access).
 5. The lane is not stopped for arming or clearing.
 
 If K is Q, Q is taken from the queue and popped, and the heap is left as it is
@@ -308,16 +309,35 @@ phase, so the single-port macros never see both in one cycle.
 Context access
 --------------
 
-Software reads and writes contexts through the configuration bridge. A
-context access takes an issue slot that the lane leaves free, and is performed
-on the read cycle of that slot. A stream is busy for an access from its pop
-until its write-back has been performed, and an access to a busy stream waits
-until the write-back, so that the write-back never overwrites a configuration
-write and a read never returns stale counts. Once an access has waited 8
-cycles, the lane withholds its issue slots until the access is performed. The lane
-also never pops the stream of a waiting access, so that stream's next pop
-reads the new context. An access is therefore performed within 24 cycles of
-reaching the lane, even when four streams of gap 8 use every slot.
+Software reads and writes contexts through the configuration bridge. An
+access never holds back the pop of a running stream. A stream of gap 8 pops
+once every 8 cycles and its next key is 8 ticks later, so lead that it lost
+to an access would never come back.
+
+An access whose stream has an active pop in flight, or pops in the slot where
+the access waits, is joined to that pop and takes no issue slot. It is
+performed at the pop's write-back, in the same cycle. A write is stored in
+place of the context that the pop writes back, and a read returns the context
+that the pop writes back, with its counts after the pop. The joined pop, its
+departure and the next key that it computes use the old context, and the
+stream's next pop reads the new one.
+
+Any other access takes an issue slot that the lane leaves free, and is
+performed on the read cycle of that slot. A stream is busy for such an access
+from its pop until its write-back has been performed, so an access to a
+stream whose arming pop is in flight waits until the write-back. During
+arming the lane never pops the pending entry of a waiting access's stream,
+so that its arming pop reads the new context.
+
+Once an access has waited 8 cycles, the lane withholds a slot whose candidate
+is active and more than 24 ticks after ``now``, and once it has waited 16
+cycles, the next slot whatever its candidate. A withheld slot delays the pops
+behind it by one slot, so a candidate that gives up its slot after 8 cycles
+still pops more than 22 ticks ahead of its time. The access starts in the
+withheld slot. An access is therefore performed within 24 cycles of reaching
+the lane, even when four streams of gap 8 use every slot, and an access to a
+stream that pops once in 8 cycles is joined within 8 cycles and withholds no
+slot.
 
 A pop that issues after the write is performed uses the new context. The
 first departure that uses new gap values is the one after the first pop that
@@ -374,7 +394,9 @@ port fall in the W ticks up to its time, its own included, or when a
 departure of its port was presented late in the W ticks before its time. The
 lanes pop late while the output is blocked and regain their lead only at
 their spare issue rate, so the first words after a backlog has cleared can
-still leave late. A port presents at most one word a cycle, so departures
+still leave late. A stream pops at most once every 8 cycles, so it wins back
+lost lead only where its gaps exceed 8, and a stream whose gaps are 8 stays as
+late as a backlog or a later ``tsu_start`` load has left it. A port presents at most one word a cycle, so departures
 with equal times leave in consecutive cycles.
 
 A departure that leaves the launch queue too late to reach the pins within

@@ -23,6 +23,7 @@ module txs_lane #(parameter LANE_INDEX = 0) (
 );
 
   localparam [33:0] ISSUE_WINDOW = 34'd32;
+  localparam [33:0] SPARE_LEAD = 34'd24;
   localparam [1:0] RUNNING = 2'd0;
   localparam [1:0] DRAINING = 2'd1;
   localparam [1:0] REWRITING = 2'd2;
@@ -131,13 +132,18 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .less(queue_before_bound)
   );
 
-  // hold back the stream of a waiting access, so that its next pop reads the
-  // new context. the stream compares run beside the key compare, off the root path
+  // stream of a waiting access. the stream compares run beside the key
+  // compare, off the root path
   reg access_open;
   wire access_waiting = ctx_req & ~access_open;
   wire root_held = access_waiting & (root[8:0] == ctx_stream);
   wire queue_held = access_waiting & (queue_head[8:0] == ctx_stream);
   wire candidate_held = queue_first ? queue_held : root_held;
+
+  // candidates that can give up a slot
+  wire root_spare = ~root_lead[34] & (root_lead[33:0] > SPARE_LEAD);
+  wire queue_spare = ~queue_lead[34] & (queue_lead[33:0] > SPARE_LEAD);
+  wire candidate_spare = queue_first ? queue_spare : root_spare;
 
   // issue rules
   wire withhold;
@@ -146,30 +152,37 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire order_rule = ~candidate_active | ~bound_valid | candidate_before_bound;
   wire room_rule = output_load <= 3'd3;
   wire run_rule = ~clear_running & ~arm & ((arm_state == RUNNING) | ((arm_state == REINSERTING) & candidate_pending));
-  wire access_rule = ~withhold & ~candidate_held;
+  // an access never holds back a running stream, whose lost lead a stream of
+  // gap 8 never wins back. arming pops wait for it, so that they read the new context
+  wire access_rule = ~withhold & ~(candidate_held & candidate_pending);
   wire issue = issue_phase & due_rule & order_rule & room_rule & access_rule & run_rule;
   wire root_pop = issue & ~queue_first;
   wire queue_remove = issue & queue_valid;
 
-  // configuration access in a free issue slot
-  reg [3:0] access_wait;
+  // configuration access, joined to a pop of its stream or in a free issue slot
+  reg [4:0] access_wait;
+  wire stream_running;
+  wire access_join = issue_phase & access_waiting & ~clear_running & ((issue & candidate_held & candidate_active) | stream_running);
   wire access_start = issue_phase & ~issue & access_waiting & ~stream_busy & ~clear_running;
 
   always @(posedge clk) begin
     if (!rst_n || ctx_ack)
       access_open <= 1'b0;
-    else if (access_start)
+    else if (access_start || access_join)
       access_open <= 1'b1;
   end
 
   always @(posedge clk) begin
-    if (!rst_n || !ctx_req || access_open || access_start)
-      access_wait <= 4'd0;
-    else if (!access_wait[3])
-      access_wait <= access_wait + 4'd1;
+    if (!rst_n || !ctx_req || access_open || access_start || access_join)
+      access_wait <= 5'd0;
+    else if (!access_wait[4])
+      access_wait <= access_wait + 5'd1;
   end
 
-  assign withhold = access_wait[3];
+  // a withheld slot delays the pops behind it by one slot. after 8 cycles
+  // only a candidate more than 24 ticks ahead gives up its slot, so that it
+  // still pops more than 22 ticks ahead, and after 16 cycles any candidate does
+  assign withhold = access_wait[4] | (access_wait[3] & candidate_active & candidate_spare);
 
   // floor for the port merge
   // the earliest (time, stream) that the lane can still bring out while its
@@ -258,10 +271,12 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .pop(issue),
     .pop_key(candidate),
     .access_start(access_start),
+    .access_join(access_join),
     .access_write(ctx_write),
     .access_stream(ctx_stream),
     .access_wdata(ctx_wdata),
     .stream_busy(stream_busy),
+    .stream_running(stream_running),
     .access_ack(ctx_ack),
     .access_rdata(ctx_rdata),
     .departures_in_flight(departures_in_flight),

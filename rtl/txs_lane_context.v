@@ -10,10 +10,12 @@ module txs_lane_context (
   input pop,
   input [45:0] pop_key,
   input access_start,
+  input access_join,
   input access_write,
   input [8:0] access_stream,
   input [127:0] access_wdata,
   output stream_busy,
+  output stream_running,
   output access_ack,
   output [127:0] access_rdata,
   output [1:0] departures_in_flight,
@@ -209,14 +211,33 @@ module txs_lane_context (
   assign reinsert_key = returning_key;
   assign reinsert_arming = returning_arming;
 
+  // access joined to a pop of its stream, performed at its write-back
+  reg join_pending;
+  reg join_write_back;
+
+  always @(posedge clk) begin
+    if (!rst_n || join_write_back)
+      join_pending <= 1'b0;
+    else if (access_join)
+      join_pending <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      join_write_back <= 1'b0;
+    else
+      join_write_back <= join_pending & pop_age[5] & (next_key[8:0] == access_stream);
+  end
+
   // context memories, read at age 1 and written back at age 6
   wire write_back = pop_age[6];
+  wire [127:0] written_back = join_write_back & access_write ? {7'd0, access_wdata[120:0]} : next_context;
   wire read_cycle = pop_age[1] | access_age[1];
   wire access_store = access_age[1] & access_write;
   wire [8:0] read_stream = access_age[1] ? access_stream : popped_key[8:0];
   wire bank_select = write_back ? next_key[0] : read_stream[0];
   wire [7:0] word_address = clearing ? clear_address : write_back ? next_key[8:1] : read_stream[8:1];
-  wire [127:0] store_data = clearing ? 128'd0 : write_back ? next_context : {7'd0, access_wdata[120:0]};
+  wire [127:0] store_data = clearing ? 128'd0 : write_back ? written_back : {7'd0, access_wdata[120:0]};
   wire bank0_enable = clearing | ((write_back | read_cycle) & ~bank_select);
   wire bank1_enable = clearing | ((write_back | read_cycle) & bank_select);
   wire bank0_write = clearing | ((write_back | access_store) & ~bank_select);
@@ -259,11 +280,12 @@ module txs_lane_context (
   );
 
   // configuration access
-  assign access_ack = access_age[3];
-  assign access_rdata = stored_context;
+  assign access_ack = access_age[3] | join_write_back;
+  assign access_rdata = join_write_back ? next_context : stored_context;
   wire popped_busy = pop_age[2] & (popped_key[8:0] == access_stream);
   wire read_busy = pop_age[4] & (read_key[8:0] == access_stream);
   assign stream_busy = popped_busy | read_busy;
+  assign stream_running = (popped_busy & popped_active) | (read_busy & read_active);
 
   // streams in flight
   wire oldest_next = pop_age[5] & next_active;
