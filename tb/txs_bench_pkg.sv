@@ -39,6 +39,10 @@ package txs_bench_pkg;
   localparam int BACKLOG_PORT_MOST = 20;
   localparam longint ARM_LEAD = 1500;
   localparam longint LOAD_FOLLOW = 5;
+  // most cycles from a context access reaching its lane to its read cycle, and while the lane's candidates
+  // have lead to spare: 8 cycles of waiting, the next slot and its read cycle
+  localparam int ACCESS_LIMIT_CYCLES = 24;
+  localparam int SPARE_ACCESS_CYCLES = 11;
 
   typedef struct {
     logic [15:0] address;
@@ -3569,6 +3573,255 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // a lane without traffic performs an access in its first issue slot. One that another lane performs up to
+    // some cycles after it reaches the lane finishes at most that many hclk cycles later, and one more for the
+    // phase of the two clocks
+    function int access_waits_allowed(int idle_most, int cycles);
+      return idle_most + int'($ceil(real'(cycles) * core_period / HCLK_PERIOD)) + 1;
+    endfunction
+
+    function void check_access_waits(string label, int busy_most, int idle_most, int cycles = ACCESS_LIMIT_CYCLES);
+      int allowed = access_waits_allowed(idle_most, cycles);
+      $display("context: lane 0 %s, at most %0d wait states, %0d on lane 1, %0d allowed", label, busy_most,
+               idle_most, allowed);
+      if (busy_most > allowed)
+        fail($sformatf("port 0: lane 0 %s took %0d wait states, %0d allowed against %0d on lane 1", label,
+                       busy_most, allowed, idle_most));
+    endfunction
+
+    // accesses to streams of lane 0 that never pop, a disabled one and one whose first key lies far ahead, and
+    // to idle streams of lane 1 for reference, while streams 5 and 6 of gap 8 run in lane 0. Each access takes
+    // a slot that the two streams leave free, so every word is presented at its time
+    task test_context_idle();
+      int     accesses = 240;
+      int     second_gap = 10 + 2 * (seed % 3);
+      int     completed = 0;
+      int     busy_most [2] = '{0, 0};
+      int     idle_most [2] = '{0, 0};
+      stream_context_t written = make_context(8, 3, 40, 0, 0);
+      logic [127:0] value;
+      int     waits;
+      longint start;
+      void'($value$plusargs("context_accesses=%d", accesses));
+      start_up(64'h0000_0001_7400_0000 + longint'(seed) * 64'h100);
+
+      // streams
+      context_write(0, 0, 5, make_context(8, 16'hFFFF, 8, 0, 1));
+      context_write(0, 0, 6, make_context(8, 16'hFFFF, second_gap, 0, 1));
+      context_write(0, 0, 9, written);
+      context_write(0, 0, 10, make_context(8, 0, 32'hF000_0000, 0, 1));
+      all_ready(READY_ALWAYS);
+
+      // accesses
+      start = now + 2000;
+      arm_port(0, start, 0);
+      start_timing(0, start, "S", NEVER);
+      wait_until(start + 1000);
+      for (int index = 0; index < accesses; index++) begin
+        int  kind = index % 6;
+        bit  write = (kind == 0 || kind == 4);
+        core_cycles(random_range(20, 200));
+        case (kind)
+          0: begin
+               written = make_context(random_range(8, 4000), random_range(0, 9), random_range(8, 90000),
+                                      random_range(0, 5), next_random() % 2);
+               written.frames_sent = 16'(next_random());
+               written.bursts_sent = 16'(next_random());
+               context_write(0, 0, 9, written);
+               waits = last_command.waits;
+             end
+          1: begin
+               context_read(0, 0, 9, value, waits);
+               if (value !== context_bits(written))
+                 fail($sformatf("port 0 lane 0 stream 9: read 0x%032h after writing 0x%032h", value,
+                                context_bits(written)));
+             end
+          2: context_read(0, 0, 10, value, waits);
+          3: context_read(0, 0, random_range(100, STREAMS - 1), value, waits);
+          4: begin
+               context_write(0, 1, 9, make_context(random_range(8, 4000), 1, 100, 0, 0));
+               waits = last_command.waits;
+             end
+          default: context_read(0, 1, random_range(0, STREAMS - 1), value, waits);
+        endcase
+        if (last_command.done && !last_command.aborted && !last_command.error)
+          completed++;
+        if (kind < 4 && waits > busy_most[write])
+          busy_most[write] = waits;
+        if (kind >= 4 && waits > idle_most[write])
+          idle_most[write] = waits;
+      end
+
+      // times and waits
+      timing_last = now;
+      wait_until(timing_last + 400);
+      close_timing(1);
+      if (completed != accesses)
+        fail($sformatf("port 0: %0d of %0d context accesses completed", completed, accesses));
+      check_access_waits("context read", busy_most[0], idle_most[0]);
+      check_access_waits("context write", busy_most[1], idle_most[1]);
+      $display("context: lane 0 streams 5 and 6, inter-burst gaps 8 and %0d, %0d accesses", second_gap, accesses);
+      final_checks();
+    endtask
+
+    // the departures of a rewritten stream keep the old gap up to a pop issued before the write completed, and
+    // take the new one from the next pop on. A read after the write returns it with the counts of the pops
+    // that read it
+    function void check_gap_change(int watch, int first, int earlier, longint old_gap, longint new_gap,
+                                   bus_transfer_t command, stream_context_t written, bus_transfer_t read,
+                                   logic [127:0] value);
+      longint due [$];
+      int     switched = -1;
+      int     least = 0;
+      int     most = 0;
+      stream_context_t seen = context_from_bits(value);
+      logic [15:0] pops = seen.bursts_sent - written.bursts_sent;
+      string  label = $sformatf("port 0 lane 0 stream 5, gap %0d written over %0d at %s", new_gap, old_gap,
+                                timing_text(command.start_now));
+      for (int entry = first; entry < watched_index.size(); entry++)
+        if (watched_index[entry] == watch)
+          due.push_back(watched_due[entry]);
+
+      // one change of gap
+      for (int index = 0; index + 1 < due.size(); index++) begin
+        longint gap = due[index + 1] - due[index];
+        if (switched < 0 && gap == new_gap && new_gap != old_gap)
+          switched = index;
+        else if (gap != (switched < 0 ? old_gap : new_gap)) begin
+          fail($sformatf("%s: departures at %s and %s", label, timing_text(due[index]),
+                         timing_text(due[index + 1])));
+          return;
+        end
+      end
+      if (switched < 0 || switched + 2 >= due.size()) begin
+        fail($sformatf("%s: %0d departures since, the new gap %s", label, due.size() - earlier,
+                       switched < 0 ? "never seen" : "seen once"));
+        return;
+      end
+      if (switched < earlier) begin
+        fail($sformatf("%s: the departure at %s, presented before the write, took the new gap", label,
+                       timing_text(due[switched])));
+        return;
+      end
+      if (due[switched - 1] - ISSUE_WINDOW > command.finish_now)
+        fail($sformatf("%s: the departure at %s took the old gap, popped after the write completed at %s",
+                       label, timing_text(due[switched - 1]), timing_text(command.finish_now)));
+
+      // the read
+      for (int index = switched; index < due.size(); index++) begin
+        if (due[index] <= read.start_now)
+          least++;
+        if (due[index] - ISSUE_WINDOW <= read.finish_now)
+          most++;
+      end
+      if (without_counts(value) !== without_counts(context_bits(written)) || seen.frames_sent != 0 ||
+          pops < least || pops > most)
+        fail($sformatf("%s: read 0x%032h, expected 0x%032h with %0d to %0d bursts more", label, value,
+                       context_bits(written), least, most));
+    endfunction
+
+    // a lone stream of lane 0 rewritten at many phases of its pop, in turn from a gap of 8 to one of 9 to 24 and
+    // back, and read some cycles later. Every word is presented at its time
+    task test_context_gap_change();
+      int     writes = 48;
+      int     watch;
+      longint old_gap = 8;
+      longint start;
+      stream_context_t written = make_context(8, 0, 8, 0, 1);
+      logic [127:0] value;
+      int     waits;
+      void'($value$plusargs("context_accesses=%d", writes));
+      start_up(64'h0000_0001_7800_0000 + longint'(seed) * 64'h100);
+      context_write(0, 0, 5, written);
+      all_ready(READY_ALWAYS);
+      watch = watch_departures(0, 0, 5);
+
+      // writes and reads
+      start = now + 2000;
+      arm_port(0, start, 0);
+      start_timing(0, start, "S", NEVER);
+      wait_until(start + 400);
+      for (int index = 0; index < writes; index++) begin
+        longint new_gap = (old_gap == 8) ? random_range(9, 24) : 8;
+        int     earlier = 3;
+        int     first = watched_index.size() - earlier;
+        bus_transfer_t command;
+        core_cycles(random_range(0, 15));
+        written = make_context(new_gap, 0, new_gap, 0, 1);
+        written.bursts_sent = 16'(next_random());
+        context_write(0, 0, 5, written);
+        command = last_command;
+        core_cycles(random_range(100, 160));
+        context_read(0, 0, 5, value, waits);
+        core_cycles(2 * ISSUE_WINDOW);
+        check_gap_change(watch, first, earlier, old_gap, new_gap, command, written, last_command, value);
+        old_gap = new_gap;
+      end
+
+      timing_last = now;
+      wait_until(timing_last + 400);
+      close_timing(1);
+      $display("context: %0d writes of lane 0 stream 5 between gaps of 8 and 9 to 24", writes);
+      final_checks();
+    endtask
+
+    // four streams of gap 8, their times two ticks apart, take every issue slot of lane 0 while software reads
+    // an idle stream of that lane, and one of lane 1 for reference. Each round arms again, so that the first
+    // reads meet streams with lead to spare and the later ones streams with none. The lane never makes up the
+    // slots that it gives up, so only the backlog judge checks the port's times
+    task test_context_withhold();
+      int     rounds = 6;
+      int     reads = 12;
+      int     busy_most = 0;
+      int     idle_most = 0;
+      int     first_most = 0;
+      int     waits_seen [int];
+      string  text = "";
+      logic [127:0] value;
+      int     waits;
+      void'($value$plusargs("context_accesses=%d", reads));
+      start_up(64'h0000_0001_7C00_0000 + longint'(seed) * 64'h100);
+      for (int index = 0; index < 4; index++)
+        context_write(0, 0, 100 + index, make_context(8, 16'hFFFF, 8 + 2 * index, 0, 1));
+      all_ready(READY_ALWAYS);
+      strict[0] = 0;
+
+      // rounds
+      for (int round = 0; round < rounds; round++) begin
+        longint start = now + 1600;
+        arm_port(0, start);
+        wait_armed(0);
+        wait_until(start + 64 + random_range(0, 15));
+        for (int index = 0; index < reads; index++) begin
+          context_read(0, 0, 300, value, waits);
+          if (waits > busy_most)
+            busy_most = waits;
+          if (index == 0 && waits > first_most)
+            first_most = waits;
+          if (waits_seen.exists(waits))
+            waits_seen[waits]++;
+          else
+            waits_seen[waits] = 1;
+          core_cycles(random_range(0, 40));
+          context_read(0, 1, 300, value, waits);
+          if (waits > idle_most)
+            idle_most = waits;
+          core_cycles(random_range(0, 40));
+        end
+      end
+
+      // waits
+      foreach (waits_seen[count])
+        text = {text, $sformatf(" %0d x %0d", waits_seen[count], count)};
+      $display("context: lane 0 read wait states:%s", text);
+      check_access_waits("context read", busy_most, idle_most);
+      check_access_waits("first context read of a round", first_most, idle_most, SPARE_ACCESS_CYCLES);
+      if (busy_most <= idle_most)
+        fail($sformatf("test error: no read of lane 0 waited longer than one of lane 1 (%0d wait states)",
+                       idle_most));
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -3663,6 +3916,9 @@ package txs_bench_pkg;
         "context_reads": test_context_access("reads");
         "context_writes": test_context_access("writes");
         "context_two_streams": test_context_access("two_streams");
+        "context_idle": test_context_idle();
+        "context_gap_change": test_context_gap_change();
+        "context_withhold": test_context_withhold();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
