@@ -37,7 +37,16 @@ package txs_model_pkg;
     longint          due;
     longint          seen;
     stream_context_t after;
+    int              first_open;
   } snapshot_t;
+
+  typedef struct {
+    int              lane;
+    int              stream;
+    stream_context_t settings;
+    longint          start;
+    longint          finish;
+  } context_write_t;
 
   typedef enum int {
     POP_NONE,
@@ -106,6 +115,62 @@ package txs_model_pkg;
     return lateness != 0 && !lateness[34];
   endfunction
 
+  // The context writes of a port in the order they began, shared by all of its open outcomes. A write is
+  // known by its place in the log.
+  class txs_write_log;
+    context_write_t entries [$];
+
+    function int add(int lane, int stream, stream_context_t settings, longint start);
+      context_write_t write;
+      write.lane = lane;
+      write.stream = stream;
+      write.settings = settings;
+      write.start = start;
+      write.finish = NEVER;
+      entries.push_back(write);
+      return entries.size() - 1;
+    endfunction
+
+    function int latest(int lane, int stream, int below);
+      for (int number = below - 1; number >= 0; number--)
+        if (entries[number].lane == lane && entries[number].stream == stream)
+          return number;
+      return -1;
+    endfunction
+
+    function void complete(int lane, int stream, longint finish);
+      int number = latest(lane, stream, entries.size());
+      if (number >= 0 && entries[number].finish == NEVER)
+        entries[number].finish = finish;
+    endfunction
+
+    function int next_write(int number);
+      for (int later = number + 1; later < entries.size(); later++)
+        if (entries[later].lane == entries[number].lane && entries[later].stream == entries[number].stream)
+          return later;
+      return -1;
+    endfunction
+
+    // Every write that completed before a read began was performed before it, in the lane's free slot or at
+    // a pop's write-back in place of the context that the pop stores. An outcome that has yet to apply such a
+    // write has modelled no pop that read it, so the read finds the last of them as written.
+    function stream_context_t read_view(int lane, int stream, int first_open, longint start,
+                                        stream_context_t settings);
+      for (int number = first_open; number < entries.size(); number++)
+        if (entries[number].lane == lane && entries[number].stream == stream && entries[number].finish <= start)
+          settings = entries[number].settings;
+      return settings;
+    endfunction
+
+    // a write to the stream that began after the read finished, among those before first_open
+    function bit applied_after(int lane, int stream, int first_open, longint finish);
+      for (int number = first_open - 1; number >= 0 && entries[number].start > finish; number--)
+        if (entries[number].lane == lane && entries[number].stream == stream)
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
   // one state of a port
   class txs_port_world;
     int lanes;
@@ -113,9 +178,8 @@ package txs_model_pkg;
     bit              active [MAX_LANES][STREAMS];
     longint          key [MAX_LANES][STREAMS];
     bit              pending [MAX_LANES][STREAMS];
-    stream_context_t pending_context [MAX_LANES][STREAMS];
-    longint          pending_start [MAX_LANES][STREAMS];
-    longint          pending_end [MAX_LANES][STREAMS];
+    int              pending_write [MAX_LANES][STREAMS];
+    txs_write_log    writes;
     longint unsigned heap [SLOTS];
     int              heap_count;
     int              touched [$];
@@ -126,8 +190,12 @@ package txs_model_pkg;
     longint          arm_base;
     int              arm_floor [MAX_LANES];
 
-    function new(int lanes);
+    function new(int lanes, txs_write_log writes = null);
       this.lanes = lanes;
+      if (writes == null)
+        this.writes = new();
+      else
+        this.writes = writes;
       clear();
     endfunction
 
@@ -138,9 +206,7 @@ package txs_model_pkg;
           active[lane][stream] = 0;
           key[lane][stream] = 0;
           pending[lane][stream] = 0;
-          pending_context[lane][stream] = '0;
-          pending_start[lane][stream] = 0;
-          pending_end[lane][stream] = NEVER;
+          pending_write[lane][stream] = -1;
         end
       heap_count = 0;
       touched.delete();
@@ -154,14 +220,12 @@ package txs_model_pkg;
 
     function txs_port_world copy();
       txs_port_world twin;
-      twin = new(lanes);
+      twin = new(lanes, writes);
       twin.stored = stored;
       twin.active = active;
       twin.key = key;
       twin.pending = pending;
-      twin.pending_context = pending_context;
-      twin.pending_start = pending_start;
-      twin.pending_end = pending_end;
+      twin.pending_write = pending_write;
       twin.heap = heap;
       twin.heap_count = heap_count;
       twin.touched = touched;
@@ -189,14 +253,14 @@ package txs_model_pkg;
         if (stored[lane][stream] != other.stored[lane][stream] ||
             active[lane][stream] != other.active[lane][stream] ||
             key[lane][stream] != other.key[lane][stream] ||
-            pending[lane][stream] != other.pending[lane][stream])
+            pending_write[lane][stream] != other.pending_write[lane][stream])
           return 0;
       end
       foreach (other.touched[index]) begin
         int lane = other.touched[index] / 512;
         int stream = other.touched[index] % 512;
         if (stored[lane][stream] != other.stored[lane][stream] ||
-            pending[lane][stream] != other.pending[lane][stream])
+            pending_write[lane][stream] != other.pending_write[lane][stream])
           return 0;
       end
       return 1;
@@ -265,35 +329,51 @@ package txs_model_pkg;
       touched.push_back(id);
     endfunction
 
-    // context writes
-    function void apply_pending(int lane, int stream);
-      stored[lane][stream] = pending_context[lane][stream];
-      pending[lane][stream] = 0;
-      record(lane, stream, -NEVER, -NEVER);
+    // Writes to a stream are applied in turn, the first not yet applied being pending. The state before a
+    // write holds at least until the write began.
+    function longint pending_start(int lane, int stream);
+      return writes.entries[pending_write[lane][stream]].start;
     endfunction
 
-    function bit write_begin(int lane, int stream, stream_context_t written, longint start);
+    function longint pending_end(int lane, int stream);
+      return writes.entries[pending_write[lane][stream]].finish;
+    endfunction
+
+    function int first_open(int lane, int stream);
+      return pending[lane][stream] ? pending_write[lane][stream] : writes.entries.size();
+    endfunction
+
+    function void apply_pending(int lane, int stream);
+      longint start = pending_start(lane, stream);
+      stored[lane][stream] = writes.entries[pending_write[lane][stream]].settings;
+      pending_write[lane][stream] = writes.next_write(pending_write[lane][stream]);
+      pending[lane][stream] = (pending_write[lane][stream] >= 0);
+      record(lane, stream, -NEVER, start);
+    endfunction
+
+    function void apply_all(int lane, int stream);
+      while (pending[lane][stream])
+        apply_pending(lane, stream);
+    endfunction
+
+    // a write queues behind earlier ones to its stream only once they have completed
+    function bit write_begin(int lane, int stream, int number);
       touch(lane, stream);
       if (pending[lane][stream])
-        return 0;
+        return writes.entries[writes.latest(lane, stream, number)].finish != NEVER;
       if (!active[lane][stream]) begin
-        stored[lane][stream] = written;
-        record(lane, stream, -NEVER, -NEVER);
+        stored[lane][stream] = writes.entries[number].settings;
+        record(lane, stream, -NEVER, writes.entries[number].start);
         return 1;
       end
       pending[lane][stream] = 1;
-      pending_context[lane][stream] = written;
-      pending_start[lane][stream] = start;
-      pending_end[lane][stream] = NEVER;
+      pending_write[lane][stream] = number;
       return 1;
     endfunction
 
-    function void write_end(int lane, int stream, longint finish);
-      if (!pending[lane][stream])
-        return;
-      pending_end[lane][stream] = finish;
+    function void write_end(int lane, int stream);
       if (!active[lane][stream])
-        apply_pending(lane, stream);
+        apply_all(lane, stream);
     endfunction
 
     // arming
@@ -303,10 +383,7 @@ package txs_model_pkg;
       heap_count = 0;
       for (int lane = 0; lane < lanes; lane++)
         for (int stream = 0; stream < STREAMS; stream++) begin
-          if (pending[lane][stream]) begin
-            stored[lane][stream] = pending_context[lane][stream];
-            pending[lane][stream] = 0;
-          end
+          apply_all(lane, stream);
           stored[lane][stream].frames_sent = 0;
           stored[lane][stream].bursts_sent = 0;
           active[lane][stream] = stored[lane][stream].enable;
@@ -343,7 +420,7 @@ package txs_model_pkg;
     endfunction
 
     // a write that reached the lane before the stream's arming pop
-    function void arm_with(int lane, int stream, stream_context_t written);
+    function void arm_with(int lane, int stream, stream_context_t written, longint start);
       touch(lane, stream);
       if (active[lane][stream])
         heap_drop(lane, stream);
@@ -351,12 +428,13 @@ package txs_model_pkg;
       stored[lane][stream].frames_sent = 0;
       stored[lane][stream].bursts_sent = 0;
       pending[lane][stream] = 0;
+      pending_write[lane][stream] = -1;
       active[lane][stream] = written.enable;
       if (active[lane][stream]) begin
         key[lane][stream] = arm_base + longint'({32'b0, written.burst_gap});
         heap_push(heap_entry(key[lane][stream], stream, lane));
       end
-      record(lane, stream, -NEVER, -NEVER);
+      record(lane, stream, -NEVER, start);
     endfunction
 
     // A pop whose window holds a pending write may see either context, so the world splits in two.
@@ -372,21 +450,18 @@ package txs_model_pkg;
       if (heap_count == 0)
         return POP_NONE;
       top(lane, stream, due);
-      if (pending[lane][stream]) begin
-        if (due - ISSUE_WINDOW > pending_end[lane][stream])
-          apply_pending(lane, stream);
-        else if (seen >= pending_start[lane][stream]) begin
-          branch = copy();
-          branch.apply_pending(lane, stream);
-        end
+      while (pending[lane][stream] && due - ISSUE_WINDOW > pending_end(lane, stream))
+        apply_pending(lane, stream);
+      if (pending[lane][stream] && seen >= pending_start(lane, stream)) begin
+        branch = copy();
+        branch.apply_pending(lane, stream);
       end
       heap_remove_top();
       context_now = stored[lane][stream];
       if (!context_now.enable) begin
         active[lane][stream] = 0;
         record(lane, stream, due, seen);
-        if (pending[lane][stream])
-          apply_pending(lane, stream);
+        apply_all(lane, stream);
         return POP_SILENT;
       end
       burst_frames = (context_now.burst_size == 0) ? 17'd1 : {1'b0, context_now.burst_size};
@@ -408,8 +483,7 @@ package txs_model_pkg;
       stored[lane][stream] = context_now;
       if (departure.last) begin
         active[lane][stream] = 0;
-        if (pending[lane][stream])
-          apply_pending(lane, stream);
+        apply_all(lane, stream);
       end else
         heap_push(heap_entry(key[lane][stream], stream, lane));
       record(lane, stream, due, seen);
@@ -456,6 +530,7 @@ package txs_model_pkg;
           first.due = -NEVER;
           first.seen = -NEVER;
           first.after = stored[lane][stream];
+          first.first_open = first_open(lane, stream);
           drop_history(slot);
           history.push_back(first);
           return;
@@ -484,6 +559,7 @@ package txs_model_pkg;
           entry.due = due;
           entry.seen = seen;
           entry.after = stored[lane][stream];
+          entry.first_open = first_open(lane, stream);
           history.push_back(entry);
         end
     endfunction
@@ -501,14 +577,16 @@ package txs_model_pkg;
             if (history[index].slot == slot)
               entries.push_back(history[index]);
           for (int index = 0; index < entries.size(); index++) begin
-            bit may_precede = (entries[index].due - ISSUE_WINDOW <= finish);
+            bit may_precede = (entries[index].due - ISSUE_WINDOW <= finish) &&
+                              !writes.applied_after(lane, stream, entries[index].first_open, finish);
             bit may_follow = (index + 1 >= entries.size()) || (entries[index + 1].seen >= start);
             if (may_precede && may_follow)
-              candidates.push_back(entries[index].after);
+              candidates.push_back(writes.read_view(lane, stream, entries[index].first_open, start,
+                                                    entries[index].after));
           end
           return;
         end
-      candidates.push_back(stored[lane][stream]);
+      candidates.push_back(writes.read_view(lane, stream, first_open(lane, stream), start, stored[lane][stream]));
     endfunction
   endclass
 
@@ -534,6 +612,7 @@ package txs_model_pkg;
   class txs_port_tracker;
     int              port;
     int              lanes;
+    txs_write_log    writes;
     txs_port_world   worlds [$];
     txs_port_world   before_arm [$];
     bit              arming;
@@ -552,7 +631,8 @@ package txs_model_pkg;
       txs_port_world world;
       this.port = port;
       this.lanes = lanes;
-      world = new(lanes);
+      writes = new();
+      world = new(lanes, writes);
       worlds.push_back(world);
       arming = 0;
       arm_finished_at = 0;
@@ -562,7 +642,8 @@ package txs_model_pkg;
 
     function void core_reset();
       txs_port_world world;
-      world = new(lanes);
+      writes = new();
+      world = new(lanes, writes);
       worlds.delete();
       before_arm.delete();
       worlds.push_back(world);
@@ -596,18 +677,19 @@ package txs_model_pkg;
 
     function void write_begin(int lane, int stream, stream_context_t written, longint start);
       txs_port_world early [$];
+      int number = writes.add(lane, stream, written, start);
       // A stream that has departed since arming was reinserted before the write, so it takes no twin.
       foreach (worlds[index]) begin
         if (arm_window(start) && worlds[index].arm_pop_ahead(lane, stream) &&
             worlds[index].fresh_from_arm(lane, stream)) begin
           txs_port_world twin = worlds[index].copy();
-          twin.arm_with(lane, stream, written);
+          twin.arm_with(lane, stream, written, start);
           early.push_back(twin);
         end
         if (arm_window(start))
           worlds[index].arm_pop_missed(lane, stream);
-        if (!worlds[index].write_begin(lane, stream, written, start))
-          problems.push_back($sformatf("port %0d: second write to lane %0d stream %0d before the first settled",
+        if (!worlds[index].write_begin(lane, stream, number))
+          problems.push_back($sformatf("port %0d: second write to lane %0d stream %0d before the first completed",
                                        port, lane, stream));
       end
       foreach (early[index])
@@ -616,8 +698,9 @@ package txs_model_pkg;
     endfunction
 
     function void write_end(int lane, int stream, longint finish);
+      writes.complete(lane, stream, finish);
       foreach (worlds[index])
-        worlds[index].write_end(lane, stream, finish);
+        worlds[index].write_end(lane, stream);
       worlds = unique_worlds(worlds);
     endfunction
 

@@ -3591,7 +3591,9 @@ package txs_bench_pkg;
 
     // accesses to streams of lane 0 that never pop, a disabled one and one whose first key lies far ahead, and
     // to idle streams of lane 1 for reference, while streams 5 and 6 of gap 8 run in lane 0. Each access takes
-    // a slot that the two streams leave free, so every word is presented at its time
+    // a slot that the two streams leave free, so every word is presented at its time. The far stream is
+    // rewritten, once or twice in a row, with its enable bit kept, so its key stays and each read returns the
+    // last context written
     task test_context_idle();
       int     accesses = 240;
       int     second_gap = 10 + 2 * (seed % 3);
@@ -3599,6 +3601,9 @@ package txs_bench_pkg;
       int     busy_most [2] = '{0, 0};
       int     idle_most [2] = '{0, 0};
       stream_context_t written = make_context(8, 3, 40, 0, 0);
+      stream_context_t far_written = make_context(8, 0, 32'hF000_0000, 0, 1);
+      int     far_writes = 0;
+      int     far_repeats = 0;
       logic [127:0] value;
       int     waits;
       longint start;
@@ -3609,7 +3614,7 @@ package txs_bench_pkg;
       context_write(0, 0, 5, make_context(8, 16'hFFFF, 8, 0, 1));
       context_write(0, 0, 6, make_context(8, 16'hFFFF, second_gap, 0, 1));
       context_write(0, 0, 9, written);
-      context_write(0, 0, 10, make_context(8, 0, 32'hF000_0000, 0, 1));
+      context_write(0, 0, 10, far_written);
       all_ready(READY_ALWAYS);
 
       // accesses
@@ -3636,7 +3641,24 @@ package txs_bench_pkg;
                  fail($sformatf("port 0 lane 0 stream 9: read 0x%032h after writing 0x%032h", value,
                                 context_bits(written)));
              end
-          2: context_read(0, 0, 10, value, waits);
+          2: begin
+               for (int repeat_index = 0; repeat_index < (index / 6) % 3; repeat_index++) begin
+                 far_written = make_context(random_range(8, 4000), random_range(0, 9),
+                                            longint'(32'hF000_0000) - longint'(random_range(0, 65535)),
+                                            random_range(0, 5), 1);
+                 far_written.frames_sent = 16'(next_random());
+                 far_written.bursts_sent = 16'(next_random());
+                 context_write(0, 0, 10, far_written);
+                 if (last_command.waits > busy_most[1])
+                   busy_most[1] = last_command.waits;
+                 far_writes++;
+                 far_repeats += repeat_index;
+               end
+               context_read(0, 0, 10, value, waits);
+               if (value !== context_bits(far_written))
+                 fail($sformatf("port 0 lane 0 stream 10: read 0x%032h after writing 0x%032h", value,
+                                context_bits(far_written)));
+             end
           3: context_read(0, 0, random_range(100, STREAMS - 1), value, waits);
           4: begin
                context_write(0, 1, 9, make_context(random_range(8, 4000), 1, 100, 0, 0));
@@ -3661,6 +3683,8 @@ package txs_bench_pkg;
       check_access_waits("context read", busy_most[0], idle_most[0]);
       check_access_waits("context write", busy_most[1], idle_most[1]);
       $display("context: lane 0 streams 5 and 6, inter-burst gaps 8 and %0d, %0d accesses", second_gap, accesses);
+      $display("context: lane 0 stream 10 written %0d times, %0d of them right after another", far_writes,
+               far_repeats);
       final_checks();
     endtask
 

@@ -44,6 +44,35 @@ module txs_model_tb;
     feed(tracker, name, words, 0, 1);
   endtask
 
+  // words presented at their times, each to be accepted
+  task automatic present_on_time(txs_port_tracker tracker, departure_t words[$]);
+    foreach (words[index]) begin
+      departure_t matched;
+      string problem = tracker.match(departure_word(words[index]), words[index].due, 0, matched);
+      if (problem != "") begin
+        $display("MODEL CHECK FAILED: %s", problem);
+        errors++;
+      end
+    end
+  endtask
+
+  // a read of a stream whose next pop lies far ahead, judged as it ends
+  task automatic judge_read(txs_port_tracker tracker, string name, int lane, int stream, longint start,
+                            longint finish, stream_context_t value, bit expect_accept);
+    bit accepted;
+    tracker.problems.delete();
+    tracker.read_begin(lane, stream, start);
+    tracker.read_end(lane, stream, start, finish, context_bits(value));
+    accepted = (tracker.problems.size() == 0) && !tracker.reads_open();
+    $display("%s: %s", name, accepted ? "accepted" : "refused");
+    if (!accepted && expect_accept && tracker.problems.size() != 0)
+      $display("  %s", tracker.problems[0]);
+    if (accepted != expect_accept) begin
+      $display("MODEL CHECK FAILED: %s was %s", name, accepted ? "accepted" : "refused");
+      errors++;
+    end
+  endtask
+
   initial begin
     txs_port_tracker tracker;
     departure_t words [$];
@@ -205,6 +234,145 @@ module txs_model_tb;
              tracker.problems.size() != 0 ? "refused" : "accepted");
     if (tracker.problems.size() == 0)
       errors++;
+
+    // writes and reads of a stream whose first key lies far ahead
+    begin
+      stream_context_t far_first;
+      stream_context_t first_write;
+      stream_context_t second_write;
+      far_first = make_context(8, 0, 32'hF000_0000, 0, 1);
+      first_write = make_context(100, 3, 32'hEFFF_0000, 2, 1);
+      second_write = make_context(200, 5, 32'hEFFF_1000, 4, 1);
+      first_write.bursts_sent = 7;
+      second_write.frames_sent = 2;
+      tracker = new(0, 2);
+      tracker.write_begin(0, 10, far_first, 0);
+      tracker.write_end(0, 10, 0);
+      tracker.arm_end(35'd1000, 0, 0);
+      judge_read(tracker, "far stream read before any write", 0, 10, 1500, 1600, far_first, 1);
+      tracker.write_begin(0, 10, first_write, 2000);
+      tracker.write_end(0, 10, 2100);
+      judge_read(tracker, "far stream read after a write", 0, 10, 2200, 2300, first_write, 1);
+      judge_read(tracker, "far stream read of the old context after a write (must be refused)", 0, 10, 2400,
+                 2500, far_first, 0);
+      tracker.problems.delete();
+      tracker.write_begin(0, 10, second_write, 2600);
+      tracker.write_end(0, 10, 2700);
+      $display("second write to the far stream after the first completed: %s",
+               tracker.problems.size() == 0 ? "accepted" : "refused");
+      if (tracker.problems.size() != 0) begin
+        $display("  %s", tracker.problems[0]);
+        errors++;
+      end
+      judge_read(tracker, "far stream read after the second write", 0, 10, 2800, 2900, second_write, 1);
+      judge_read(tracker, "far stream read of the first write after the second (must be refused)", 0, 10, 3000,
+                 3100, first_write, 0);
+    end
+
+    // A read after a write completed finds the write even where the pops in the write's window are still
+    // open to either context, and never the old context.
+    for (int variant = 0; variant < 3; variant++) begin
+      stream_context_t written;
+      stream_context_t value;
+      written = make_context(8, 0, 8, 0, 1);
+      written.bursts_sent = 16'h0100;
+      value = written;
+      if (variant == 1)
+        value.bursts_sent = 16'h0102;
+      if (variant == 2) begin
+        value = make_context(8, 0, 8, 0, 1);
+        value.bursts_sent = 8;
+      end
+      tracker = new(0, 2);
+      tracker.write_begin(0, 1, make_context(8, 0, 8, 0, 1), 0);
+      tracker.write_end(0, 1, 0);
+      tracker.arm_end(35'd1000, 0, 0);
+      words = '{make_departure(0, 1, 1008, 1, 0), make_departure(0, 1, 1016, 1, 0),
+                make_departure(0, 1, 1024, 1, 0), make_departure(0, 1, 1032, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.write_begin(0, 1, written, 1040);
+      words = '{make_departure(0, 1, 1040, 1, 0), make_departure(0, 1, 1048, 1, 0),
+                make_departure(0, 1, 1056, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.write_end(0, 1, 1060);
+      words = '{make_departure(0, 1, 1064, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.read_begin(0, 1, 1070);
+      words = '{make_departure(0, 1, 1072, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.read_end(0, 1, 1070, 1075, context_bits(value));
+      words = '{make_departure(0, 1, 1080, 1, 0), make_departure(0, 1, 1088, 1, 0),
+                make_departure(0, 1, 1096, 1, 0), make_departure(0, 1, 1104, 1, 0),
+                make_departure(0, 1, 1112, 1, 0)};
+      present_on_time(tracker, words);
+      $display("read between 1070 and 1075 after a write between 1040 and 1060, bursts sent 0x%04h%s: %s",
+               value.bursts_sent, variant == 2 ? " of the old context (must be refused)" : "",
+               tracker.problems.size() == 0 ? "accepted" : "refused");
+      if ((tracker.problems.size() == 0) != (variant != 2) || tracker.reads_open())
+        errors++;
+    end
+
+    // A second write begins while a pop in the first one's window is still open. The gap of 16 shows which pop
+    // read the second write first, and the read after it takes the counts from there.
+    for (int variant = 0; variant < 3; variant++) begin
+      stream_context_t first_write;
+      stream_context_t second_write;
+      stream_context_t value;
+      bit accepted;
+      first_write = make_context(8, 0, 8, 0, 1);
+      first_write.bursts_sent = 16'h0100;
+      second_write = make_context(8, 0, 16, 0, 1);
+      second_write.bursts_sent = 16'h0200;
+      value = second_write;
+      value.bursts_sent = (variant == 0) ? 16'h0203 : (variant == 1) ? 16'h0202 : 16'h0104;
+      tracker = new(0, 2);
+      tracker.write_begin(0, 1, make_context(8, 0, 8, 0, 1), 0);
+      tracker.write_end(0, 1, 0);
+      tracker.arm_end(35'd1000, 0, 0);
+      words = '{make_departure(0, 1, 1008, 1, 0), make_departure(0, 1, 1016, 1, 0),
+                make_departure(0, 1, 1024, 1, 0), make_departure(0, 1, 1032, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.write_begin(0, 1, first_write, 1040);
+      words = '{make_departure(0, 1, 1040, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.write_end(0, 1, 1050);
+      tracker.write_begin(0, 1, second_write, 1055);
+      tracker.write_end(0, 1, 1070);
+      words = '{make_departure(0, 1, 1048, 1, 0), make_departure(0, 1, 1056, 1, 0),
+                make_departure(0, 1, 1064, 1, 0), make_departure(0, 1, 1072, 1, 0),
+                make_departure(0, 1, 1080, 1, 0), make_departure(0, 1, 1088, 1, 0),
+                make_departure(0, 1, 1096, 1, 0), make_departure(0, 1, 1104, 1, 0),
+                make_departure(0, 1, 1120, 1, 0), make_departure(0, 1, 1136, 1, 0)};
+      present_on_time(tracker, words);
+      tracker.read_begin(0, 1, 1140);
+      tracker.read_end(0, 1, 1140, 1145, context_bits(value));
+      words = '{make_departure(0, 1, 1152, 1, 0), make_departure(0, 1, 1168, 1, 0),
+                make_departure(0, 1, 1184, 1, 0)};
+      present_on_time(tracker, words);
+      accepted = (tracker.problems.size() == 0);
+      $display("two writes in a row to a stream of gap 8, the second of gap 16, read with bursts sent 0x%04h%s: %s",
+               value.bursts_sent, variant == 0 ? "" : " (must be refused)", accepted ? "accepted" : "refused");
+      if (!accepted && variant == 0)
+        $display("  %s", tracker.problems[0]);
+      if (accepted != (variant == 0) || tracker.reads_open())
+        errors++;
+    end
+    tracker = new(0, 2);
+    tracker.write_begin(0, 1, make_context(8, 0, 8, 0, 1), 0);
+    tracker.write_end(0, 1, 0);
+    tracker.arm_end(35'd1000, 0, 0);
+    tracker.write_begin(0, 1, make_context(8, 0, 8, 0, 1), 1040);
+    tracker.write_end(0, 1, 1050);
+    tracker.write_begin(0, 1, make_context(8, 0, 16, 0, 1), 1055);
+    tracker.write_end(0, 1, 1070);
+    words = '{make_departure(0, 1, 1008, 1, 0), make_departure(0, 1, 1016, 1, 0),
+              make_departure(0, 1, 1024, 1, 0), make_departure(0, 1, 1032, 1, 0),
+              make_departure(0, 1, 1040, 1, 0), make_departure(0, 1, 1048, 1, 0),
+              make_departure(0, 1, 1056, 1, 0), make_departure(0, 1, 1064, 1, 0),
+              make_departure(0, 1, 1072, 1, 0), make_departure(0, 1, 1080, 1, 0),
+              make_departure(0, 1, 1088, 1, 0), make_departure(0, 1, 1096, 1, 0),
+              make_departure(0, 1, 1104, 1, 0), make_departure(0, 1, 1112, 1, 0)};
+    feed(tracker, "gap 8 kept by the pop of 1104, after the second write completed (must be refused)", words, 0, 0);
 
     // writes while the port arms, with the ARM command's data phase at 100
     for (int variant = 0; variant < 4; variant++) begin
