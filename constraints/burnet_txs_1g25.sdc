@@ -85,9 +85,13 @@ set_output_delay {*}$core -max $dep_budget $dep_outputs
 set_output_delay {*}$core -min 0 $dep_outputs
 # The frame builders count from the same mean arrival as the partitions'
 # registers, which the fast corner clocks up to 20 ps after the top's own, so
-# the layout gives the departures 30 ps more hold than the budget.
+# the layout gives the departures 30 ps more hold than the budget. That
+# register shares only the clock's root with the output stage, so the
+# departures also lose the common-path credit of the top's deeper tree (39 ps
+# at the grade), which the layout keeps as 45 ps more setup.
 if {$mode eq "layout"} {
     set_output_delay {*}$core -min -30 $dep_outputs
+    set_output_delay {*}$core -max [expr {$dep_budget + 45}] $dep_outputs
 }
 
 # time-sync unit on core_clk
@@ -107,6 +111,10 @@ set_input_delay {*}$core -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# the same common-path credit as the departures', kept as setup in the layout
+if {$mode eq "layout"} {
+    set_output_delay {*}$core -max [expr {$scan_out_budget + 45}] [get_ports {scan_out[*]}]
+}
 
 # The scan links into the partitions carry no data in functional mode: a
 # partition's scan inputs reach only scan multiplexers that scan_en holds on
