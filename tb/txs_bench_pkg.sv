@@ -2484,6 +2484,13 @@ package txs_bench_pkg;
       lane_accesses(0, idle_waits);
       lane_accesses(3, idle_waits);
 
+      // the saturated lane of port 1 stops first: beside a pair it would fall behind for good, and the
+      // port's other lanes wait behind it
+      context_write(1, 0, 0, make_context(8, 0, 8, 0, 0));
+      for (int stream = 1; stream < 4; stream++)
+        context_write_again(1, 0, stream);
+      joined_accesses();
+
       // reads of the write-only command registers during traffic
       bus_write(ADDR_CTX_DATA0, 32'h0000_0001);
       for (int port = 0; port < PORTS; port++) begin
@@ -2596,6 +2603,42 @@ package txs_bench_pkg;
       arm_port(port, now + 1600);
       wait_armed(port);
       core_cycles(200);
+    endtask
+
+    // two streams of a lane with equal contexts pop in consecutive slots, the lower number first, so the
+    // lane has no free slot while the higher one is neither popping nor in flight, and every access to it
+    // is joined to one of its pops. the lanes of a port take turns with one burst of their pair each, as
+    // pairs in all lanes at once would put more departures in the issue window than a port keeps on time.
+    // ports 0 and 3 are left out, because lane_accesses joins accesses in each of their lanes.
+    task joined_accesses();
+      int ports [4] = '{1, 2, 4, 5};
+      int frames = 64;
+      longint span = 8 * frames;
+      longint start;
+
+      // pairs, each lane's burst placed by its burst gap, which an arming pop adds to the start
+      for (int lane = 0; lane < lanes; lane++) begin
+        context_write(ports[0], lane, 400, make_context(8, frames, 8 + span * lane, 1, 1));
+        context_write_again(ports[0], lane, 401);
+        for (int index = 1; index < 4; index++) begin
+          context_write_again(ports[index], lane, 400);
+          context_write_again(ports[index], lane, 401);
+        end
+      end
+
+      // one start, at least 1600 cycles after each ARM
+      start = now + 2000;
+      foreach (ports[index])
+        arm_port(ports[index], start);
+      foreach (ports[index])
+        wait_armed(ports[index]);
+
+      // reads during each lane's burst
+      for (int lane = 0; lane < lanes; lane++) begin
+        wait_until(start + span * lane);
+        foreach (ports[index])
+          context_check(ports[index], lane, 401);
+      end
     endtask
 
     // re-arming
