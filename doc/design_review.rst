@@ -55,9 +55,10 @@ First review
    * - The context write-back discarded a configuration write that landed while
        the stream was in flight.
      - serious
-     - A context access to a stream in flight waits for its write-back and
-       takes an issue slot that the lane leaves free. The specification states
-       which pop first uses the new values.
+     - A context access to a stream whose pop is in flight is joined to that
+       pop and performed at its write-back, a write in place of the
+       written-back context. The specification states which pop first uses
+       the new values.
      - test=config
    * - One start time served all ports, so starting a second port moved the
        first.
@@ -133,8 +134,9 @@ Second review
    * - A lane saturated by four gap-8 streams never served a context access,
        which blocked the bridge for every port.
      - serious
-     - After 8 cycles of waiting, the lane withholds its issue slots until the
-       access is performed, within 24 cycles.
+     - After 8 cycles of waiting, the lane withholds a slot whose candidate
+       is more than 24 ticks ahead, and after 16 cycles any slot, so the
+       access is performed within 24 cycles.
      - test=config
    * - The T + 8 rule let (1008, 7) leave before (1008, 3) after a backlog.
      - serious
@@ -176,8 +178,8 @@ Review of the three-lane plan
        pop waited only 7 cycles when s was K again, so s popped with the old
        context, although the interface promises the next pop.
      - serious
-     - The lane never pops the stream of a waiting access, so the access takes
-       that slot.
+     - An access whose stream pops while it waits is joined to that pop, and
+       the interface states that the stream's next pop uses the new context.
      - test=config
    * - ``ahb_hreadyout`` was low during reset, against the AMBA AHB reset
        rule, and a transfer whose address phase ended in the first cycle after
@@ -329,3 +331,14 @@ and laid out anew from release 1.3.
      - test=recovery, directed and with six random seeds, judged by the
        definition (make ci, bench runs); seen to fail without the new clause
        (Own checks seen to fail)
+   * - Context reads and writes of a running stream whose gaps are 8 made it
+       later with each access, without bound: the lane held the stream of a
+       waiting access for one slot, and such a stream pops once in its
+       8-cycle loop, so it never won the two cycles back.
+     - serious
+     - An access never holds back a running stream's pop. One whose stream
+       pops is joined to that pop's write-back, and a slot is withheld only
+       from a candidate more than 24 ticks ahead, or after 16 cycles.
+     - test=context_reads, context_writes and context_two_streams with
+       three seeds, judged by the definition (make ci, bench runs), each
+       seen to fail on the RTL before the change

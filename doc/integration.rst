@@ -7,11 +7,43 @@ places the top in the L outline around its time-sync unit, feeds the supplies
 at bumps over the top's M8 and M9 straps, and connects the AHB-Lite slave, the
 time-sync unit's timebase and the six frame builders.
 
-The current release is 1.3, with layouts of both levels at 1.15 GHz and at
-1.25 GHz (R15, signed off in S25 to S27). What it changes for the chip is in
-the section Release 1.3. Figures in the later sections name the run they
+The current release is 1.4, with layouts of both levels at 1.15 GHz and at
+1.25 GHz (R19, signed off in S32 to S34). What it changes for the chip is in
+the section Release 1.4. Figures in the later sections name the run they
 come from; those of release 1.0 (S04 to S10) describe its floorplan, pins,
-grid and clocking, which release 1.3 keeps at both grades.
+grid and clocking, which release 1.4 keeps at both grades.
+
+Release 1.4
+-----------
+
+Release 1.4 mends a fault of departure timing that releases 1.0 to 1.3
+have: a context read or write of a running stream whose gaps are 8 held that
+stream for one issue slot, which such a stream never wins back, so it left
+later with each access, without bound. A context access now never holds
+back a running stream's pop (*Burnet-TXS specification*, section Context
+access). Both levels are laid out anew from the mended RTL at 1.15 GHz and
+at the 1.25 GHz grade, on release 1.0's outlines, pins, pin order and pin
+shapes. What changes for the chip:
+
+- Nothing at the pins or in the register map. A context write to a stream
+  whose pop is in flight, or pops while the write waits, now takes effect
+  from the stream's next pop, and a read of such a stream returns the
+  context after that pop (*Burnet-TXS interface*, section Requests that
+  meet).
+- Every view of both levels is new at both grades (``make handoff``,
+  ``make handoff-1g25``).
+- The supply current: the workload draws 213.6 mW in each partition at 1.15
+  GHz and 224.1 mW at 1.25 GHz (S32); the top with its six partitions
+  draws 1,297.8 mW at 1.15 GHz (S33).
+- Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
+  SLVT cells make up 19.2% of the partition's logic and clock cells and
+  7.0% of the top's (at most 25% at each level).
+
+The 1.25 GHz grade's top:
+
+.. image:: images/burnet_txs_1g25.png
+   :width: 400
+   :alt: routed burnet_txs top level of release 1.4 at 1.25 GHz
 
 Release 1.3
 -----------
@@ -42,12 +74,6 @@ them with the 1.15 GHz layouts (S25, S27). What changes for the chip:
 - Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
   SLVT cells make up 16.0% of the partition's logic and clock cells and
   6.9% of the top's (at most 25% at each level).
-
-The 1.25 GHz grade's top:
-
-.. image:: images/burnet_txs_1g25.png
-   :width: 400
-   :alt: routed burnet_txs top level of release 1.3 at 1.25 GHz
 
 
 Release 1.1
@@ -694,14 +720,15 @@ supported.
 Items not signed off
 --------------------
 
-Both partitions of release 1.3 are signed off (S25, SIGNOFF PASS at 1.15 and
-at 1.25 GHz, and SIGNOFF PASS at their release bars, S28). Neither top is,
-and neither can be while the sign-off command's ``ir`` row stands. Every
-other check of each top passed (S26, S27: SIGNOFF OPEN), and so did the
-project's own checks. At the release bars the grade's top reads SIGNOFF FAIL
-for that row alone, 30 checks passing (S29), and the 1.15 GHz top too,
-29 checks passing (S30). Release 1.3 goes out with
-this item open, as every earlier release did.
+Both partitions of release 1.4 are signed off (S32, SIGNOFF PASS at 1.15 and
+at 1.25 GHz). Neither top is, and neither can be while the sign-off
+command's ``ir`` row stands. At 1.15 GHz every other check of the top passed
+(S33, and ``levels`` in S35), and at 1.25 GHz 25 checks had passed, with
+``ir`` open, when the release was handed over, its ``drc`` and ``mutants``
+still running (S34). The project's own
+checks passed but for the flat timing of the grade's partition alone (R20).
+The release bars were not run on release 1.4. Release 1.4 goes out with
+the ``ir`` item open, as every earlier release did.
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +738,8 @@ this item open, as every earlier release did.
      - Reason
    * - Static IR drop by the sign-off command
      - top, both grades
-     - A tool row, for the reason given under Power: it read 8.41% (VDD) and
-       7.33% (VSS) at 1.15 GHz (S26) and 8.80% and 7.67% at 1.25 GHz (S27),
+     - A tool row, for the reason given under Power: it read 8.42% (VDD) and
+       7.33% (VSS) at 1.15 GHz (S33) and 8.83% and 7.69% at 1.25 GHz (S34),
        each at a partition's exact centre. The project's own check stands in
-       and meets the top's share and the sum: 2.026% and 2.603% at 1.15 GHz,
-       2.123% and 2.474% at 1.25 GHz.
+       and meets the top's share and the sum: 2.032% and 2.652% at 1.15 GHz,
+       2.133% and 2.484% at 1.25 GHz.

@@ -295,14 +295,17 @@ Requests that meet
      - Outcome
    * - Context write to a running stream whose pop is in flight, or issues
        while the write waits in its lane
-     - Performed at that pop's write-back, in place of the context that the
-       pop stores. The pop, its departure and the next key that it computes
-       use the old context, and the stream's next pop uses the new one. The
-       stream's pops keep their issue slots.
+     - Performed in place of the context that one of the stream's pops
+       writes back: the pop in flight, or the stream's next pop when the
+       write reaches the lane within two core cycles of the first pop's
+       write-back and no issue slot is free. That pop, its departure and the
+       next key that it computes use the old context, and the stream's
+       following pop uses the new one. The stream's pops keep their issue
+       slots.
    * - Context read of a running stream whose pop is in flight, or issues
        while the read waits in its lane
-     - Performed at that pop's write-back, so it returns the context stored
-       by the pop, with the counts after the pop.
+     - Performed at the write-back of the pop that a write would join, so
+       it returns the context stored by that pop, with the counts after it.
    * - Context access against a saturated lane
      - Performed by withholding issue slots, at most 24 core cycles after the
        access reaches its lane.

@@ -314,11 +314,12 @@ access never holds back the pop of a running stream. A stream of gap 8 pops
 once every 8 cycles and its next key is 8 ticks later, so lead that it lost
 to an access would never come back.
 
-An access whose stream has an active pop in flight, or pops in the slot where
-the access waits, is joined to that pop and takes no issue slot. It is
-performed at the pop's write-back, in the same cycle. A write is stored in
-place of the context that the pop writes back, and a read returns the context
-that the pop writes back, with its counts after the pop. The joined pop, its
+An access that waits in an issue slot in which its stream pops as an active
+stream, or in either of the lane's next two slots, is joined to that pop and
+takes no issue slot. It is performed at the pop's write-back, in the same
+cycle. A write is stored in place of the context that the pop writes back,
+and a read returns the context that the pop writes back, with its counts
+after the pop. The joined pop, its
 departure and the next key that it computes use the old context, and the
 stream's next pop reads the new one.
 
@@ -859,17 +860,19 @@ Mutants that no port sees
 
 The sign-off mutation check leaves survivors within its bars. Those below
 change nothing that a port can show, for the reason given. For top 12 and
-105 the reason is proved: ``make formal`` compares the bridge's core side
+106 the reason is proved: ``make formal`` compares the bridge's core side
 with each mutant under the handshake of the bridge's two sides, from reset
 with every flop at 0, and finds every output equal where the fabric side
-takes it. The other reasons come from a reading of the RTL and its netlist,
-and for top 3 from traced runs too. Top 109 (bit 39 of the launch queues'
-copy of the timebase set at a load without a carry) is seen at the ports and
-is not in the list: the ``resync`` run, which loads the timebase with the
-count it already holds while words are queued ahead of their time, fails on
-it. That run is one of the bench runs outside the sign-off bench, which
-takes twelve runs at most, so the sign-off check still counts 109 among its
-survivors. Numbers are those of the last run at each level.
+takes it. The other reasons come from a reading of the RTL and its netlist.
+Top 109 (bit 39 of the launch queues' copy of the timebase set at a load
+without a carry) is seen at the ports and is not in the list: the
+``resync`` run, which loads the timebase with the count it already holds
+while words are queued ahead of their time, fails on it. That run is one of
+the bench runs outside the sign-off bench, which takes twelve runs at most,
+so the sign-off check still counts 109 among its survivors. Top 102 (one lane's joined access never performed) is seen at
+the ports too: the ``config`` run makes accesses that join pops in every
+lane of every port and fails on it in each lane. Numbers are those of the
+last sign-off run at each level.
 
 .. list-table::
    :header-rows: 1
@@ -877,25 +880,6 @@ survivors. Numbers are those of the last run at each level.
    * - Mutant
      - What it changes
      - Why no port sees it
-   * - Top 3: the compare of the root with the waiting access's stream
-       inverted in one lane
-     - While an access waits, that lane may pop the accessed stream and holds
-       every other root for the access instead
-     - The popped stream uses the old context, which *Burnet-TXS interface*,
-       section Requests that meet, allows while the write is completing. When
-       the access reaches the lane is not seen at the pins, and the held
-       roots cost at most about 6 cycles, within the 32-cycle window ahead of
-       a departure's time.
-   * - Top 108: the compare of the root with the waiting access's stream
-       held at 1 in one lane
-     - While an access waits, that lane holds every root, not only the
-       accessed stream's
-     - The head of the reinsert queue still pops unless it is the accessed
-       stream, and the held slot is the free one that the access starts in,
-       so the roots wait at most until the accessed stream leaves the
-       context pipeline, about 6 cycles, within the 32-cycle window ahead of
-       a departure's time. The accessed stream is held as before, so the pop
-       that first uses the new context is the same.
    * - Top 7: bit 29 of the value that clears one lane's heap root at the
        rewrite set
      - After the rewrite, the root holds a pending entry for stream 0 with
@@ -909,20 +893,12 @@ survivors. Numbers are those of the last run at each level.
        step 2, until step 4 writes word 3
      - The response is sampled by the fabric side only after the acknowledge
        has crossed its synchronizer, long after step 4.
-   * - Top 105: the bridge's start condition inverted for the port field
+   * - Top 106: the bridge's start condition inverted for the port field
      - The core side's port field loads the held request's port in every
        cycle but the start cycle
      - The held port is loaded with the request toggle and changes only at
        the next request, which waits for this access to finish, so the
        field holds the same value at decode either way.
-   * - Partition 14: the reset of one lane's access-open flag inverted
-     - The flag is never set outside reset, so a waiting access starts again
-       in each free issue slot until the port's request drops
-     - The repeat reads or writes the same stream with the same data one
-       slot later, while that stream is still held. The port takes the
-       first acknowledge, drops its request with it and ignores an
-       acknowledge without a request, so it neither sees the repeat's data
-       nor counts it.
    * - Partition 90: one lane's arming flag for the next reinsert stuck at 1
      - Every reinsert is counted as an arming reinsert
      - During arming every reinsert is one. Reinserts before an arming
