@@ -479,3 +479,69 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      -
+   * - R19
+     - both, both grades
+     - release 1.4 laid out from the context-access mend, to GDS: partition
+       +11.40 / +10.55 ps, tops met with latches at 0
+       (``r19_release_1.4_layouts.rst``)
+     - +11.40 / +10.55
+     - 0
+     - +12.34 / +11.92 (partition)
+     - 0
+     - 0
+     - 30,915 / 327,613 (die)
+   * - R20
+     - burnet_txs, 1.25 GHz
+     - the grade top's outputs in flat timing: -31.6 ps on 137 departure
+       outputs, met after 45 ps of layout setup margin on the departures
+       and ``scan_out`` (``r20_grade_top_flat_outputs.rst``)
+     - met (latches at 0)
+     - 0
+     - +20.08
+     - 0
+     - 0
+     - 327,613 (die)
+   * - S31, S32
+     - txs_port, both grades
+     - sign-off without ``--record``: SIGNOFF FAIL on ``record`` alone (S31);
+       with it, SIGNOFF PASS, 28 and 29 checks (S32)
+       (``s31_release_1.4_signoff.rst``)
+     - +14.6 / +0.9
+     - 0
+     - +12.2 / +11.8
+     - 0
+     - 0 judged
+     - 30,915 (die)
+   * - S33, S35
+     - burnet_txs
+     - sign-off with ``--record``: SIGNOFF FAIL, 27 checks passing, ``ir``
+       open as the tool row, ``levels`` failed on S31's partition report
+       (S33); ``levels`` alone passes on S32's (S35)
+     - met (latches at 0)
+     - 0
+     - +14.8
+     - 0
+     - 0 judged
+     - 327,613 (die)
+   * - S34
+     - burnet_txs_1g25
+     - sign-off with ``--record`` on R20's third layout: 25 checks passed,
+       ``ir`` open as the tool row, ``drc`` and ``mutants`` still running
+       when the release landed (``s31_release_1.4_signoff.rst``)
+     -
+     -
+     -
+     -
+     -
+     - 327,613 (die)
+   * - R21
+     - both
+     - a clean clone of 9cb2be6: CI 21 of 21, both 1.15 GHz layouts byte
+       for byte, top mutants 28 of 30 and 18 of 20 with 102 caught
+       (``r21_release_1.4_clean_clone.rst``)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -213,3 +213,28 @@ ECO 1's own checks
        set at each load without a carry (top mutant 109)
      - "departure due at 0x1235000004 not presented by 0x1235000004 with
        the output free", BENCH FAIL (12 errors); the RTL passes
+   * - The context-access runs (``context_reads``, ``context_writes``,
+       ``context_two_streams``)
+     - release 1.3's RTL, whose lane held the stream of a waiting access
+     - "lane 0 stream 5 due S + 7280 presented at S + 7281 in cycle 9625, 1
+       tick late and not backlogged" after 22 reads, and the like after 64
+       writes and after 36, 51 and 62 reads of the pair, BENCH FAIL each
+   * - ``context_idle``, ``context_gap_change`` and ``context_withhold``
+     - copies of the mended RTL with one fault each: an access that takes
+       the next slot whatever its candidate, a join to any stream's pop, a
+       joined write dropped, no withholding, the wait count at half rate,
+       the 8-cycle rule removed
+     - a word 2 ticks late; a transfer still waiting after 600 cycles;
+       "gap 18 written over 8 ... the new gap never seen"; a transfer still
+       waiting; "context read took 34 wait states, 33 allowed"; "first
+       context read of a round took 29 wait states, 28 allowed"; BENCH FAIL
+       each
+   * - The model's read judging after a completed write
+     - the extended ``context_idle`` run on the model before the write log
+     - "context read 0x01fce2c5...079a, model allows 0x0100...0008", BENCH
+       FAIL (77 errors)
+   * - The ``config`` run's joined accesses in every lane
+     - a copy of the RTL with the join register stuck at 0 in port 5's lane
+       2, and in turn in each of the 18 lanes
+     - "transfer to 0x0024 still waiting after 600 cycles", BENCH FAIL in
+       each; the run before the extension passed the first copy
