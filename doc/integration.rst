@@ -34,7 +34,7 @@ shapes. What changes for the chip:
   ``make handoff-1g25``).
 - The supply current: the workload draws 213.6 mW in each partition at 1.15
   GHz and 224.1 mW at 1.25 GHz (S32); the top with its six partitions
-  draws 1,297.8 mW at 1.15 GHz (S33).
+  draws 1,297.8 mW at 1.15 GHz (S33) and 1,362.6 mW at 1.25 GHz (S34).
 - Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
   SLVT cells make up 19.2% of the partition's logic and clock cells and
   7.0% of the top's (at most 25% at each level).
@@ -723,9 +723,8 @@ Items not signed off
 Both partitions of release 1.4 are signed off (S32, SIGNOFF PASS at 1.15 and
 at 1.25 GHz). Neither top is, and neither can be while the sign-off
 command's ``ir`` row stands. At 1.15 GHz every other check of the top passed
-(S33, and ``levels`` in S35), and at 1.25 GHz 25 checks had passed, with
-``ir`` open, when the release was handed over, its ``drc`` and ``mutants``
-still running (S34). The project's own
+(S33, and ``levels`` in S35), and at 1.25 GHz every other check passed
+(S34: SIGNOFF OPEN). The project's own
 checks passed but for the flat timing of the grade's partition alone (R20).
 The release bars were not run on release 1.4. Release 1.4 goes out with
 the ``ir`` item open, as every earlier release did.

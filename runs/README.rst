@@ -525,14 +525,14 @@ OCV and the specification's uncertainty unless a record says otherwise.
      - 327,613 (die)
    * - S34
      - burnet_txs_1g25
-     - sign-off with ``--record`` on R20's third layout: 25 checks passed,
-       ``ir`` open as the tool row, ``drc`` and ``mutants`` still running
-       when the release landed (``s31_release_1.4_signoff.rst``)
-     -
-     -
-     -
-     -
-     -
+     - sign-off with ``--record`` on R20's third layout: SIGNOFF OPEN, 29
+       checks passing, ``ir`` open as the tool row
+       (``s31_release_1.4_signoff.rst``)
+     - met (latches at 0)
+     - 0
+     - +8.7
+     - 0
+     - 0 judged
      - 327,613 (die)
    * - R21
      - both

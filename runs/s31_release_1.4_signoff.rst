@@ -92,16 +92,24 @@ of the twelve sign-off runs joins there.
 The 1.25 GHz top
 ----------------
 
-S34 ran on R20's third layout of the grade's top. When the release landed it
-had passed 25 checks, among them ``frozen`` (outline, pins and pin order
-against the 1.15 GHz top), ``slack``, ``clocks``, ``power``, ``coverage``,
-``gatesim`` and ``lvs``, with ``ir`` open as the tool row, and ``drc`` and
-``mutants`` were still running; ``levels`` and ``goals`` come at the end.
-Its figures go into its report, which the run had not yet written. The
-drop analysis read 8.83% (VDD, at ``u_port3``) and 7.69% (VSS, at
-``u_port1``), at the partitions' centres as before, and the worst hold in
-its timing report at FF is +8.7 ps, from ``core_rst_n`` to the timebase's
-queue lead register.
+S34 ran on R20's third layout of the grade's top, with S32's partition
+report in place, and read SIGNOFF OPEN: 29 checks passed, ``frozen``
+(outline, pins and pin order against the 1.15 GHz top) and ``levels`` among
+them, with ``ir`` open as the tool row.
+
+.. code-block:: text
+
+   figures: bench_port_mdeps=647.8 synth_cells=32350 power_mw=1362.6 period_ns=0.8
+            setup_slack_ns=0 hold_slack_ns=0.008714 timed_endpoints=57428
+   SIGNOFF OPEN burnet_txs_1g25 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup meets (the lockup latches borrow at 0 ps, outputs +100.7 ps), hold at
+FF is +8.7 ps from ``dep3_ready`` (+3.2 ps at release 1.3), port skew 33.7
+ps of 40, clock slew 34.0 ps, workload power 1,362.6 mW, coverage 99.8% of
+lines and 99.2% of branches, and mutants 28 of 30 and 17 of 20, with the
+1.15 GHz top's survivors. The drop analysis read 8.83% (VDD, at
+``u_port3``) and 7.69% (VSS, at ``u_port1``), at the partitions' centres as
+before.
 
 .. code-block:: text
 

@@ -18,19 +18,19 @@ burnet_txs,wire_length_um,655382
 burnet_txs_1g25,bench_lane_interval_cycles,2
 burnet_txs_1g25,bench_loop_cycles,8
 burnet_txs_1g25,bench_port_mdeps,647.8
-burnet_txs_1g25,cell_area_um2,9014.51
+burnet_txs_1g25,cell_area_um2,8648.99
 burnet_txs_1g25,core_area_um2,311132
 burnet_txs_1g25,die_area_um2,327613
 burnet_txs_1g25,excepted_endpoints,2056
 burnet_txs_1g25,exceptions,11
-burnet_txs_1g25,hold_slack_ns,0.003174
+burnet_txs_1g25,hold_slack_ns,0.008714
 burnet_txs_1g25,max_delays_ns,10.8
 burnet_txs_1g25,period_ns,0.8
-burnet_txs_1g25,power_mw,1358.92
+burnet_txs_1g25,power_mw,1362.63
 burnet_txs_1g25,setup_slack_ns,0
 burnet_txs_1g25,synth_cells,32350
-burnet_txs_1g25,timed_endpoints,57444
-burnet_txs_1g25,wire_length_um,656856
+burnet_txs_1g25,timed_endpoints,57428
+burnet_txs_1g25,wire_length_um,645114
 burnet_txs_eco1,bench_lane_interval_cycles,2
 burnet_txs_eco1,bench_loop_cycles,8
 burnet_txs_eco1,bench_port_mdeps,596
