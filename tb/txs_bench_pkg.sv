@@ -100,6 +100,7 @@ package txs_bench_pkg;
     int          late_backlogged = 0;
     int          late_excused = 0;
     int          late_unexcused = 0;
+    int          backlogged_words = 0;
     int          left_open = 0;
     longint      worst_late = 0;
 
@@ -242,6 +243,7 @@ package txs_bench_pkg;
                    (recovery_clause && recovery);
       excused = held || armed || loaded;
       judged++;
+      backlogged_words += backlogged;
       by_unpresented += unpresented;
       by_shared += shared;
       by_lane += (lane_count > BACKLOG_LANE_MOST);
@@ -3889,6 +3891,208 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // a port's words due from one time to another and presented after it, from the backlog judge's record: the
+    // most ticks late in each span of ticks (- where none was presented) and the times at which lateness first rose
+    function void report_lateness(int port, longint first_due, longint last_due, longint span);
+      txs_backlog_judge judge = backlog[port];
+      int     spans = int'((last_due - first_due) / span) + 1;
+      longint worst [] = new[spans];
+      int     seen [] = new[spans];
+      int     first = -1;
+      int     presented_count = 0;
+      int     after_time = 0;
+      int     rises = 0;
+      longint most = 0;
+      string  growth = "";
+      string  text = "";
+      foreach (judge.dues[index]) begin
+        longint late = judge.seen_at[index] - judge.dues[index];
+        int     place;
+        if (judge.dues[index] < first_due || judge.dues[index] > last_due)
+          continue;
+        place = int'((judge.dues[index] - first_due) / span);
+        presented_count++;
+        seen[place]++;
+        if (late <= 0)
+          continue;
+        after_time++;
+        if (first < 0)
+          first = index;
+        if (late > worst[place])
+          worst[place] = late;
+        if (late > most) begin
+          most = late;
+          rises++;
+          if (rises <= 12)
+            growth = {growth, $sformatf(" %0d at %s,", late, judge.time_text(judge.dues[index]))};
+        end
+      end
+      $display("lateness: port %0d: %0d words due from %s to %s presented, %0d of them after their time, at most %0d ticks",
+               port, presented_count, judge.time_text(first_due), judge.time_text(last_due), after_time, most);
+      if (first < 0)
+        return;
+      $display("lateness: first after its time %s of lane %0d stream %0d due %s, presented at %s in cycle %0d",
+               word_text(judge.words[first]), judge.lanes[first], int'(judge.words[first][45:37]),
+               judge.time_text(judge.dues[first]), judge.time_text(judge.seen_at[first]), judge.seen_cycles[first]);
+      $display("lateness: the most ticks late rose to%s %s", growth, rises > 12 ? "and on" : "no further");
+      foreach (worst[place])
+        text = {text, seen[place] > 0 ? $sformatf(" %0d", worst[place]) : " -"};
+      $display("lateness: most ticks after the time, by %0d ticks from %s:%s", span, judge.time_text(first_due), text);
+    endfunction
+
+    // the judge's tallies so far, and a run that judged nothing fails
+    function void report_judged(int port);
+      txs_backlog_judge judge = backlog[port];
+      $display("judged: port %0d: %0d words judged, %0d on time, %0d backlogged, %0d late, %0d late and not backlogged",
+               port, judge.judged, judge.on_time, judge.backlogged_words, judge.late, judge.late_unexcused);
+      if (judge.judged == 0)
+        fail($sformatf("port %0d: the backlog judge judged no words%s", port,
+                       judge_backlog ? "" : ", +judge_backlog not given"));
+    endfunction
+
+    // Lane 0 carries a stream of gaps 8 and three to five streams of gap 32 whose times fall between its own, so
+    // that no time is shared and at most 9 departures of the lane fall in any 32 ticks. No word is backlogged, and
+    // each must be presented at its time. dep0_ready stays 1 and no register access or timebase load follows the
+    // arming. +between picks the first times of the gap-32 streams: 0 at S + 9 to 12, 1 at S + 9, 11, 13 and 15,
+    // 2 at S + 9 to 13, 3 at S + 9 to 11, 4 at S + 10, 12, 14 and 18
+    task test_gap8_between();
+      int     between = 0;
+      longint judged_ticks = 20000;
+      longint offsets [$];
+      longint start;
+      string  text = "";
+      void'($value$plusargs("between=%d", between));
+      void'($value$plusargs("judged_ticks=%d", judged_ticks));
+      case (between)
+        0: offsets = '{9, 10, 11, 12};
+        1: offsets = '{9, 11, 13, 15};
+        2: offsets = '{9, 10, 11, 12, 13};
+        3: offsets = '{9, 10, 11};
+        4: offsets = '{10, 12, 14, 18};
+        default: fail($sformatf("test error: no case %0d of +between", between));
+      endcase
+      start_up(64'h0000_0001_8400_0000 + longint'(seed) * 64'h100);
+
+      // streams
+      context_write(0, 0, 5, make_context(8, 16'hFFFF, 8, 0, 1));
+      foreach (offsets[index]) begin
+        context_write(0, 0, 20 + index, make_context(32, 16'hFFFF, offsets[index], 0, 1));
+        text = {text, index > 0 ? ", " : " ", $sformatf("%0d at S + %0d", 20 + index, offsets[index])};
+      end
+      all_ready(READY_ALWAYS);
+
+      // the backlog judge alone rules on the times
+      strict[0] = 0;
+      exact_release[0] = 0;
+      $display("gap8_between: lane 0 stream 5 at S + 8 and every 8 ticks, streams%s, and every 32 ticks", text);
+
+      // two judged spans, the second start an odd number of ticks after the first, so that the times meet the
+      // lane's issue phase both ways round
+      for (int round = 0; round < 2; round++) begin
+        longint previous = start;
+        start = now + 2000;
+        if (round == 1 && (start - previous) % 2 == 0)
+          start++;
+        arm_port(0, start, 0);
+        wait_until(start + 8 + judged_ticks);
+        report_lateness(0, start, start + 8 + judged_ticks, 1000);
+      end
+      report_judged(0);
+      final_checks();
+    endtask
+
+    // Software reads lane 0 stream 300, which never pops, over and over from S + 1500, while a stream of gaps 8 and
+    // six gap-32 streams of lane 0 put 10 departures of the lane in any 32 ticks, the most that leaves a word not
+    // backlogged, and share no time. However the accesses take their slots, every word must be presented at its
+    // time. +access_write=1 writes a disabled context instead, +access_mix=1 does either at random,
+    // +access_streams=5 drops the last gap-32 stream and +context_accesses sets the count
+    task test_gap8_access();
+      int     accesses = 1000;
+      int     streams = 6;
+      int     write_only = 0;
+      int     mixed = 0;
+      longint burst_gaps [6] = '{10, 12, 14, 18, 20, 22};
+      int     completed = 0;
+      int     reads = 0;
+      int     writes = 0;
+      int     busy_most = 0;
+      int     scanned = 0;
+      int     first_late_after = -1;
+      longint latest_late = 0;
+      longint most_late = 0;
+      logic [127:0] value;
+      int     waits;
+      longint start;
+      string  text = "";
+      void'($value$plusargs("context_accesses=%d", accesses));
+      void'($value$plusargs("access_streams=%d", streams));
+      void'($value$plusargs("access_write=%d", write_only));
+      void'($value$plusargs("access_mix=%d", mixed));
+      if (streams < 1 || streams > 6) begin
+        fail($sformatf("test error: +access_streams=%0d, 1 to 6 allowed", streams));
+        streams = 6;
+      end
+      start_up(64'h0000_0001_8800_0000 + longint'(seed) * 64'h100);
+
+      // streams
+      context_write(0, 0, 5, make_context(8, 16'hFFFF, 8, 0, 1));
+      for (int index = 0; index < streams; index++) begin
+        context_write(0, 0, 20 + index, make_context(32, 16'hFFFF, burst_gaps[index], 0, 1));
+        text = {text, index > 0 ? ", " : " ", $sformatf("%0d at S + %0d", 20 + index, burst_gaps[index])};
+      end
+      all_ready(READY_ALWAYS);
+
+      // the backlog judge alone rules on the times
+      strict[0] = 0;
+      exact_release[0] = 0;
+
+      // accesses, the start's parity following the seed's to meet the lane's issue phase either way round
+      start = now + 2000 + seed % 2;
+      arm_port(0, start, 0);
+      wait_until(start + 1500);
+      for (int index = 0; index < accesses; index++) begin
+        bit write = mixed ? next_random() % 2 : write_only != 0;
+        if (write) begin
+          context_write(0, 0, 300, make_context(random_range(8, 4000), random_range(0, 9), random_range(8, 90000),
+                                                random_range(0, 5), 0));
+          writes++;
+        end else begin
+          context_read(0, 0, 300, value, waits);
+          reads++;
+        end
+        if (last_command.done && !last_command.aborted && !last_command.error)
+          completed++;
+        if (last_command.waits > busy_most)
+          busy_most = last_command.waits;
+        core_cycles(random_range(0, 40));
+
+        // lateness of the words presented since
+        for (; scanned < backlog[0].dues.size(); scanned++) begin
+          latest_late = backlog[0].seen_at[scanned] - backlog[0].dues[scanned];
+          if (latest_late > most_late)
+            most_late = latest_late;
+          if (latest_late > 0 && first_late_after < 0)
+            first_late_after = index + 1;
+        end
+        if (index + 1 == 50 || index + 1 == 100 || index + 1 == 200 || (index + 1) % 500 == 0)
+          $display("gap8_access: after %0d accesses at %s, the last word presented %0d ticks late, at most %0d so far",
+                   index + 1, backlog[0].time_text(now), latest_late, most_late);
+      end
+
+      // the judged span ends with the accesses, and its late words are still presented after it
+      wait_until(now + 400);
+      $display("gap8_access: lane 0 stream 5 at S + 8 and every 8 ticks, streams%s, and every 32 ticks", text);
+      $display("gap8_access: %0d reads and %0d writes of lane 0 stream 300, %0d completed, at most %0d wait states",
+               reads, writes, completed, busy_most);
+      if (first_late_after >= 0)
+        $display("gap8_access: the first word after its time presented after %0d accesses", first_late_after);
+      report_lateness(0, start, now - 400, 5000);
+      report_judged(0);
+      if (completed != accesses)
+        fail($sformatf("port 0: %0d of %0d context accesses completed", completed, accesses));
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -3986,6 +4190,8 @@ package txs_bench_pkg;
         "context_idle": test_context_idle();
         "context_gap_change": test_context_gap_change();
         "context_withhold": test_context_withhold();
+        "gap8_between": test_gap8_between();
+        "gap8_access": test_gap8_access();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
