@@ -24,6 +24,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
 
   localparam [33:0] ISSUE_WINDOW = 34'd32;
   localparam [33:0] SPARE_LEAD = 34'd24;
+  localparam [33:0] WITHHOLD_LEAD = 34'd28;
+  localparam [34:0] NEXT_SLOT_WINDOW = 35'd35;
   localparam [1:0] RUNNING = 2'd0;
   localparam [1:0] DRAINING = 2'd1;
   localparam [1:0] REWRITING = 2'd2;
@@ -32,6 +34,7 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire [45:0] root;
   wire queue_valid;
   wire [45:0] queue_head;
+  wire queue_fresh;
   wire stream_busy;
   wire [1:0] departures_in_flight;
   wire active_in_flight;
@@ -45,7 +48,11 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire reinsert_arming;
   wire [45:0] reinsert_key;
   wire output_valid;
+  wire output_ready;
+  wire [2:0] output_waiting;
   wire [2:0] output_count;
+  wire returning_next;
+  wire [34:0] returning_time;
 
   // clearing and arming sequence
   reg clear_running;
@@ -118,7 +125,6 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   // order against the oldest active stream in flight
   wire root_before_bound;
   wire queue_before_bound;
-  wire candidate_before_bound = queue_first ? queue_before_bound : root_before_bound;
 
   heap_key_less u_root_bound (
     .a({2'b01, root[43:0]}),
@@ -132,37 +138,79 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .less(queue_before_bound)
   );
 
+  // candidates that can give up a slot
+  wire root_spare = ~root_lead[34] & (root_lead[33:0] > SPARE_LEAD);
+  wire queue_spare = ~queue_lead[34] & (queue_lead[33:0] > SPARE_LEAD);
+  wire root_withhold_lead = ~root_lead[34] & (root_lead[33:0] > WITHHOLD_LEAD);
+  wire queue_withhold_lead = ~queue_lead[34] & (queue_lead[33:0] > WITHHOLD_LEAD);
+
+  // a stream that popped in the slot 8 cycles back and is due again pops
+  // ahead of an earlier root with lead to spare, and ahead of the next key
+  // of a stream in flight, because a stream of gap 8 never wins a lost slot
+  // back. its departure is held in the output queue until every earlier one
+  // has been pushed. at most three such departures wait, so the queue can
+  // always take the earlier ones
+  reg [4:1] jump_age;
+  wire root_active = root[45:44] == 2'b01;
+  wire queue_active = queue_head[45:44] == 2'b01;
+  wire [2:0] jumps_waiting = {2'd0, jump_age[1]} + {2'd0, jump_age[2]} + {2'd0, jump_age[3]} + {2'd0, jump_age[4]} + output_waiting;
+  wire jump_room = jumps_waiting <= 3'd2;
+  wire queue_jump = queue_valid & queue_fresh & queue_active & queue_due & root_active & root_spare & jump_room;
+  wire queue_chosen = queue_first | queue_jump;
+  wire [45:0] chosen = queue_chosen ? queue_head : root;
+  wire chosen_pending = chosen[45:44] == 2'b00;
+  wire chosen_active = chosen[45:44] == 2'b01;
+  wire chosen_due = queue_chosen ? queue_due : root_due;
+  wire chosen_before_bound = queue_chosen ? queue_before_bound : root_before_bound;
+  wire chosen_withhold_lead = queue_chosen ? queue_withhold_lead : root_withhold_lead;
+  wire chosen_spare = queue_chosen ? queue_spare : root_spare;
+  wire chosen_fresh = queue_chosen & queue_fresh;
+
   // stream of a waiting access. the stream compares run beside the key
   // compare, off the root path
   reg access_open;
   wire access_waiting = ctx_req & ~access_open;
   wire root_held = access_waiting & (root[8:0] == ctx_stream);
   wire queue_held = access_waiting & (queue_head[8:0] == ctx_stream);
-  wire candidate_held = queue_first ? queue_held : root_held;
+  wire chosen_held = queue_chosen ? queue_held : root_held;
 
-  // candidates that can give up a slot
-  wire root_spare = ~root_lead[34] & (root_lead[33:0] > SPARE_LEAD);
-  wire queue_spare = ~queue_lead[34] & (queue_lead[33:0] > SPARE_LEAD);
-  wire candidate_spare = queue_first ? queue_spare : root_spare;
+  // a key that comes back before the next slot and is due in it
+  reg fresh_next;
+  wire [34:0] returning_lead = returning_time - now;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fresh_next <= 1'b0;
+    else
+      fresh_next <= returning_next & (returning_lead[34] | (returning_lead <= NEXT_SLOT_WINDOW));
+  end
 
   // issue rules
   wire withhold;
   wire [2:0] output_load = output_count + {1'b0, departures_in_flight};
-  wire due_rule = candidate_pending | (candidate_active & candidate_due);
-  wire order_rule = ~candidate_active | ~bound_valid | candidate_before_bound;
+  wire due_rule = chosen_pending | (chosen_active & chosen_due);
+  wire order_kept = ~chosen_active | ~bound_valid | chosen_before_bound;
+  wire order_rule = order_kept | (chosen_fresh & jump_room);
   wire room_rule = output_load <= 3'd3;
-  wire run_rule = ~clear_running & ~arm & ((arm_state == RUNNING) | ((arm_state == REINSERTING) & candidate_pending));
+  wire run_rule = ~clear_running & ~arm & ((arm_state == RUNNING) | ((arm_state == REINSERTING) & chosen_pending));
   // an access never holds back a running stream, whose lost lead a stream of
   // gap 8 never wins back. arming pops wait for it, so that they read the new context
-  wire access_rule = ~withhold & ~(candidate_held & candidate_pending);
+  wire access_rule = ~withhold & ~(chosen_held & chosen_pending);
   wire issue = issue_phase & due_rule & order_rule & room_rule & access_rule & run_rule;
-  wire root_pop = issue & ~queue_first;
+  wire root_pop = issue & ~queue_chosen;
   wire queue_remove = issue & queue_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      jump_age <= 4'd0;
+    else
+      jump_age <= {jump_age[3:1], issue & ((~queue_first & queue_chosen) | ~order_kept)};
+  end
 
   // configuration access, joined to a pop of its stream or in a free issue slot
   reg [4:0] access_wait;
   wire stream_running;
-  wire access_join = issue_phase & access_waiting & ~clear_running & ((issue & candidate_held & candidate_active) | stream_running);
+  wire access_join = issue_phase & access_waiting & ~clear_running & ((issue & chosen_held & chosen_active) | stream_running);
   wire access_start = issue_phase & ~issue & access_waiting & ~stream_busy & ~clear_running;
 
   always @(posedge clk) begin
@@ -175,14 +223,33 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   always @(posedge clk) begin
     if (!rst_n || !ctx_req || access_open || access_start || access_join)
       access_wait <= 5'd0;
-    else if (!access_wait[4])
+    else if (access_wait != 5'd18)
       access_wait <= access_wait + 5'd1;
   end
 
-  // a withheld slot delays the pops behind it by one slot. after 8 cycles
-  // only a candidate more than 24 ticks ahead gives up its slot, so that it
-  // still pops more than 22 ticks ahead, and after 16 cycles any candidate does
-  assign withhold = access_wait[4] | (access_wait[3] & candidate_active & candidate_spare);
+  // a withheld slot delays the pops behind it by one slot. a stream that
+  // popped 8 cycles back keeps its slot, and the slot before it, unless the
+  // two slots before it went to such streams as well, which no lane of at
+  // most 10 departures in 32 ticks has. after 8 cycles only a candidate more
+  // than 28 ticks ahead gives up its slot, or 24 in such a run, so that the
+  // pops behind it keep lead to spare. after 16 cycles one kept slot is
+  // enough, and after 18 cycles any slot is withheld
+  reg [1:0] fresh_before;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fresh_before <= 2'b00;
+    else if (issue_phase)
+      fresh_before <= {fresh_before[0], chosen_fresh};
+  end
+
+  wire fresh_run = chosen_fresh & (&fresh_before);
+  wire wait_8 = access_wait[3] | access_wait[4];
+  wire wait_16 = access_wait[4];
+  wire wait_18 = access_wait[4] & access_wait[1];
+  assign withhold = wait_18 | (wait_16 & (~chosen_fresh | fresh_before[0])) |
+                    (wait_8 & fresh_run & chosen_spare) |
+                    (wait_8 & ~chosen_fresh & ~fresh_next & chosen_active & chosen_withhold_lead);
 
   // floor for the port merge
   // the earliest (time, stream) that the lane can still bring out while its
@@ -256,7 +323,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .insert_key(reinsert_key),
     .remove(queue_remove),
     .head_valid(queue_valid),
-    .head(queue_head)
+    .head(queue_head),
+    .head_fresh(queue_fresh)
   );
 
   txs_lane_context u_context (
@@ -269,7 +337,7 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .start_time(start_time),
     .issue_slot(issue_phase),
     .pop(issue),
-    .pop_key(candidate),
+    .pop_key(chosen),
     .access_start(access_start),
     .access_join(access_join),
     .access_write(ctx_write),
@@ -285,12 +353,67 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .bound(bound),
     .flight_floor_valid(flight_floor_valid),
     .flight_floor(flight_floor),
+    .returning_next(returning_next),
+    .returning_time(returning_time),
     .depart_push(depart_push),
     .depart_word(depart_word),
     .reinsert_valid(reinsert_valid),
     .reinsert_arming(reinsert_arming),
     .reinsert_key(reinsert_key)
   );
+
+  // a departure leaves the output queue once nothing earlier can still come
+  // from the lane, judged against the candidate and flight terms a cycle old
+  wire push_after_candidate;
+  wire push_after_flight;
+  wire head_after_candidate;
+  wire head_after_flight;
+  wire second_after_candidate;
+  wire second_after_flight;
+  wire [45:0] second_word;
+  wire [43:0] push_key = {depart_word[36:2], depart_word[45:37]};
+  wire [43:0] head_key = {out_word[36:2], out_word[45:37]};
+  wire [43:0] second_key = {second_word[36:2], second_word[45:37]};
+
+  heap_key_less u_candidate_push (
+    .a({2'b01, candidate_key}),
+    .b({2'b01, push_key}),
+    .less(push_after_candidate)
+  );
+
+  heap_key_less u_flight_push (
+    .a({2'b01, flight_key}),
+    .b({2'b01, push_key}),
+    .less(push_after_flight)
+  );
+
+  heap_key_less u_candidate_head (
+    .a({2'b01, candidate_key}),
+    .b({2'b01, head_key}),
+    .less(head_after_candidate)
+  );
+
+  heap_key_less u_flight_head (
+    .a({2'b01, flight_key}),
+    .b({2'b01, head_key}),
+    .less(head_after_flight)
+  );
+
+  heap_key_less u_candidate_second (
+    .a({2'b01, candidate_key}),
+    .b({2'b01, second_key}),
+    .less(second_after_candidate)
+  );
+
+  heap_key_less u_flight_second (
+    .a({2'b01, flight_key}),
+    .b({2'b01, second_key}),
+    .less(second_after_flight)
+  );
+
+  wire push_clear = ~(candidate_term & push_after_candidate) & ~(flight_term & push_after_flight);
+  wire head_clear = ~(candidate_term & head_after_candidate) & ~(flight_term & head_after_flight);
+  wire second_clear = ~(candidate_term & second_after_candidate) & ~(flight_term & second_after_flight);
 
   txs_lane_output_queue u_output_queue (
     .clk(clk),
@@ -299,12 +422,18 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .flush(arm),
     .push(depart_push),
     .push_word(depart_word),
+    .push_clear(push_clear),
+    .head_clear(head_clear),
+    .second_clear(second_clear),
     .take(out_take),
     .head_valid(output_valid),
     .head(out_word),
+    .head_ready(output_ready),
+    .second(second_word),
+    .waiting(output_waiting),
     .count(output_count)
   );
 
-  assign out_valid = output_valid & ~arm;
+  assign out_valid = output_valid & output_ready & ~arm;
 
 endmodule

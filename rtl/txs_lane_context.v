@@ -24,6 +24,8 @@ module txs_lane_context (
   output reg [43:0] bound,
   output flight_floor_valid,
   output [43:0] flight_floor,
+  output returning_next,
+  output [34:0] returning_time,
   output depart_push,
   output [45:0] depart_word,
   output reinsert_valid,
@@ -124,10 +126,6 @@ module txs_lane_context (
   wire [15:0] bursts_sent = stored_context[119:104];
   wire stream_enable = stored_context[120];
 
-  // order bounds of the streams in flight
-  wire [34:0] popped_bound = popped_key[43:9] + 35'd8;
-  wire [34:0] read_bound = read_key[43:9] + 35'd8;
-
   // burst and loop decisions at age 3
   wire [16:0] frames_after = {1'b0, frames_sent} + 17'd1;
   wire [16:0] burst_length = burst_size == 16'd0 ? 17'd1 : {1'b0, burst_size};
@@ -164,7 +162,7 @@ module txs_lane_context (
   wire [31:0] burst_counts = decided_within ? {bursts_sent, frames_after[15:0]} : {bursts_after, 16'd0};
   wire [31:0] next_counts = read_arming ? 32'd0 : decided_enable ? burst_counts : stored_context[119:88];
   reg [45:0] next_key;
-  reg [34:0] next_bound;
+  reg [34:0] next_popped_time;
   reg [127:0] next_context;
   reg next_arming;
   reg next_active;
@@ -179,7 +177,7 @@ module txs_lane_context (
 
   always @(posedge next_clk) begin
     next_key <= decided_idle ? {2'b10, 35'd0, read_key[8:0]} : {2'b01, next_time, read_key[8:0]};
-    next_bound <= read_bound;
+    next_popped_time <= read_key[43:9];
     next_context <= {stored_context[127:120], next_counts, stored_context[87:0]};
     next_arming <= read_arming;
     next_active <= read_active;
@@ -287,18 +285,47 @@ module txs_lane_context (
   assign stream_busy = popped_busy | read_busy;
   assign stream_running = (popped_busy & popped_active) | (read_busy & read_active);
 
-  // streams in flight
-  wire oldest_next = pop_age[5] & next_active;
-  wire oldest_read = pop_age[3] & read_active;
-  wire oldest_popped = pop_age[1] & popped_active;
-  wire [34:0] oldest_bound = oldest_next ? next_bound : oldest_read ? read_bound : popped_bound;
-  wire [8:0] oldest_stream = oldest_next ? next_key[8:0] : oldest_read ? read_key[8:0] : popped_key[8:0];
+  // streams in flight. a stream can pop ahead of an earlier root, so the
+  // earliest of them is not always the oldest
+  wire popped_before_read;
+  wire popped_before_next;
+  wire read_before_next;
+
+  heap_key_less u_popped_read (
+    .a({2'b01, popped_key}),
+    .b({2'b01, read_key}),
+    .less(popped_before_read)
+  );
+
+  heap_key_less u_popped_next (
+    .a({2'b01, popped_key}),
+    .b({2'b01, next_popped_time, next_key[8:0]}),
+    .less(popped_before_next)
+  );
+
+  heap_key_less u_read_next (
+    .a({2'b01, read_key}),
+    .b({2'b01, next_popped_time, next_key[8:0]}),
+    .less(read_before_next)
+  );
+
+  wire earliest_next = pop_age[5] & next_active;
+  wire earliest_read = pop_age[3] & read_active;
+  wire earliest_popped = pop_age[1] & popped_active;
+  wire take_popped = earliest_popped & (~earliest_read | popped_before_read) & (~earliest_next | popped_before_next);
+  wire take_read = earliest_read & ~take_popped & (~earliest_next | read_before_next);
+  wire [34:0] earliest_time = take_popped ? popped_key[43:9] : take_read ? read_key[43:9] : next_popped_time;
+  wire [8:0] earliest_stream = take_popped ? popped_key[8:0] : take_read ? read_key[8:0] : next_key[8:0];
 
   // bound for the next issue slot, set in the cycle before it
   always @(posedge clk) begin
-    bound_valid <= oldest_next | oldest_read | oldest_popped;
-    bound <= {oldest_bound, oldest_stream};
+    bound_valid <= earliest_next | earliest_read | earliest_popped;
+    bound <= {earliest_time + 35'd8, earliest_stream};
   end
+
+  // next key back before the next slot
+  assign returning_next = pop_age[5] & next_active & (next_key[45:44] == 2'b01);
+  assign returning_time = next_key[43:9];
 
   // earliest key that the operations in flight can still bring out: the
   // departure of the oldest pop whose word is not yet queued, and the next
@@ -308,7 +335,7 @@ module txs_lane_context (
   wire next_term = |pop_age[6:5] & next_active & (next_key[45:44] == 2'b01);
   wire returning_term = pop_age[7] & returning_active & (returning_key[45:44] == 2'b01);
   wire departure_term = read_term | popped_term;
-  wire [43:0] departure_key = read_term ? read_key : popped_key;
+  wire [43:0] departure_key = popped_term & (~read_term | popped_before_read) ? popped_key : read_key;
   wire returning_first;
   wire next_first;
 

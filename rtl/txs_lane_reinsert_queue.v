@@ -7,7 +7,8 @@ module txs_lane_reinsert_queue (
   input [45:0] insert_key,
   input remove,
   output head_valid,
-  output [45:0] head
+  output [45:0] head,
+  output reg head_fresh
 );
 
   reg [3:0] valid;
@@ -74,6 +75,14 @@ module txs_lane_reinsert_queue (
       valid <= {valid[2:0], 1'b1};
     else if (remove)
       valid <= {1'b0, valid[3:1]};
+  end
+
+  // head inserted in the cycle before
+  always @(posedge clk) begin
+    if (!rst_n || flush)
+      head_fresh <= 1'b0;
+    else
+      head_fresh <= insert & ~precedes[0];
   end
 
   assign head_valid = valid[0];
