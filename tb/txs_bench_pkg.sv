@@ -66,6 +66,18 @@ package txs_bench_pkg;
     realtime     finish_time;
   } bus_transfer_t;
 
+  typedef struct {
+    int port;
+    int lane;
+    int stream;
+    int frame_gap;
+    int burst_size;
+    int burst_gap;
+    int loop_limit;
+    bit gap8;
+    int words;
+  } planned_stream_t;
+
   // presented words of one port against the definition of a backlogged departure
   class txs_backlog_judge;
     int          port;
@@ -4093,6 +4105,333 @@ package txs_bench_pkg;
       final_checks();
     endtask
 
+    // streams drawn for gap8_random
+    planned_stream_t planned [$];
+
+    // the times of a stream's departures in ticks after the start, up to a tick
+    function void planned_ticks(planned_stream_t plan, int last, ref int ticks [$]);
+      int frames = (plan.burst_size == 0) ? 1 : plan.burst_size;
+      int sent = 0;
+      int bursts = 0;
+      int tick = plan.burst_gap;
+      ticks.delete();
+      while (tick < last) begin
+        ticks.push_back(tick);
+        sent++;
+        if (sent < frames)
+          tick += plan.frame_gap;
+        else begin
+          sent = 0;
+          bursts++;
+          if (plan.loop_limit != 0 && bursts >= plan.loop_limit)
+            break;
+          tick += plan.burst_gap;
+        end
+      end
+    endfunction
+
+    // a stream joins its port's plan only if none of its times is taken and every W ticks keep at most
+    // BACKLOG_LANE_MOST departures of its lane and BACKLOG_PORT_MOST of its port
+    function bit plan_place(inout planned_stream_t plan, ref int taken [], ref int port_window [],
+                            ref int lane_window []);
+      int span = taken.size();
+      int base = plan.lane * span;
+      int ticks [$];
+      bit fits = 1;
+      planned_ticks(plan, span, ticks);
+      if (ticks.size() == 0)
+        return 0;
+      foreach (ticks[index])
+        if (taken[ticks[index]] >= 0)
+          return 0;
+      foreach (ticks[index])
+        for (int tick = ticks[index]; tick < ticks[index] + ISSUE_WINDOW && tick < span; tick++) begin
+          port_window[tick]++;
+          lane_window[base + tick]++;
+          if (port_window[tick] > BACKLOG_PORT_MOST || lane_window[base + tick] > BACKLOG_LANE_MOST)
+            fits = 0;
+        end
+      if (!fits) begin
+        foreach (ticks[index])
+          for (int tick = ticks[index]; tick < ticks[index] + ISSUE_WINDOW && tick < span; tick++) begin
+            port_window[tick]--;
+            lane_window[base + tick]--;
+          end
+        return 0;
+      end
+      foreach (ticks[index])
+        taken[ticks[index]] = plan.lane;
+      plan.words = ticks.size();
+      return 1;
+    endfunction
+
+    function planned_stream_t new_plan(int port, int lane, ref bit used [int]);
+      planned_stream_t plan;
+      plan.port = port;
+      plan.lane = lane;
+      do
+        plan.stream = random_range(0, 299);
+      while (used.exists(512 * lane + plan.stream));
+      plan.frame_gap = 8;
+      plan.burst_size = 16'hFFFF;
+      plan.burst_gap = 8;
+      plan.loop_limit = 0;
+      plan.gap8 = 0;
+      plan.words = 0;
+      return plan;
+    endfunction
+
+    // a stream that shares no time with a gap-8 stream keeps off its residue modulo 8, so its gaps are drawn
+    // as multiples of a step whose class of residues is free. A burst of 65535 frames outlasts the run, and its
+    // inter-burst gap then sets only the first time
+    task plan_port(int port, int span, bit gap8_needed);
+      int taken [] = new[span];
+      int port_window [] = new[span];
+      int lane_window [] = new[MAX_LANES * span];
+      bit used [int];
+      bit residue_taken [8];
+      int gap8_lanes [$];
+      int steps [4] = '{1, 2, 4, 8};
+      int lane_most = 0;
+      int port_most = 0;
+      int words = 0;
+      int streams = 0;
+      foreach (taken[tick])
+        taken[tick] = -1;
+      foreach (residue_taken[residue])
+        residue_taken[residue] = 0;
+
+      // gap-8 streams
+      for (int lane = 0; lane < lanes; lane++)
+        repeat (random_range(0, 2))
+          gap8_lanes.push_back(lane);
+      if (gap8_needed && gap8_lanes.size() == 0)
+        gap8_lanes.push_back(random_range(0, lanes - 1));
+      while (gap8_lanes.size() > 4)
+        gap8_lanes.delete(random_range(0, gap8_lanes.size() - 1));
+      foreach (gap8_lanes[index])
+        for (int attempt = 0; attempt < 16; attempt++) begin
+          planned_stream_t plan = new_plan(port, gap8_lanes[index], used);
+          plan.gap8 = 1;
+          if (next_random() % 3 == 0)
+            plan.burst_size = random_range(0, 24);
+          else
+            plan.burst_gap = 8 + random_range(0, 7) + (next_random() % 4 == 0 ? 8 * random_range(1, 60) : 0);
+          if (plan_place(plan, taken, port_window, lane_window)) begin
+            used[512 * plan.lane + plan.stream] = 1;
+            residue_taken[plan.burst_gap % 8] = 1;
+            planned.push_back(plan);
+            break;
+          end
+        end
+
+      // streams of other gaps
+      for (int lane = 0; lane < lanes; lane++)
+        repeat (random_range(4, 24)) begin
+          planned_stream_t plan = new_plan(port, lane, used);
+          int step = 0;
+          int residue = 0;
+          int classes [$];
+          bit long_burst = next_random() % 2;
+          for (int index = 3; index > 0; index--) begin
+            int other = random_range(0, index);
+            int kept = steps[index];
+            steps[index] = steps[other];
+            steps[other] = kept;
+          end
+          foreach (steps[index]) begin
+            classes.delete();
+            for (int first = 0; first < steps[index]; first++) begin
+              bit free = 1;
+              for (int member = first; member < 8; member += steps[index])
+                free &= !residue_taken[member];
+              if (free && (long_burst || first == 0))
+                classes.push_back(first);
+            end
+            if (classes.size() > 0) begin
+              step = steps[index];
+              residue = classes[random_range(0, classes.size() - 1)];
+              break;
+            end
+          end
+          if (step == 0)
+            continue;
+          plan.frame_gap = step * random_range((9 + step - 1) / step, 64 / step);
+          if (long_burst)
+            plan.burst_gap = residue + step * random_range((9 - residue + step - 1) / step, (600 - residue) / step);
+          else begin
+            plan.burst_size = random_range(0, 8);
+            plan.burst_gap = step * random_range((9 + step - 1) / step, 64 / step);
+            plan.loop_limit = (next_random() % 4 == 0) ? random_range(4, 200) : 0;
+          end
+          if (plan_place(plan, taken, port_window, lane_window)) begin
+            used[512 * plan.lane + plan.stream] = 1;
+            planned.push_back(plan);
+          end
+        end
+
+      // counts of the plan
+      foreach (planned[index])
+        if (planned[index].port == port) begin
+          words += planned[index].words;
+          streams++;
+        end
+      foreach (port_window[tick]) begin
+        if (port_window[tick] > port_most)
+          port_most = port_window[tick];
+        for (int lane = 0; lane < lanes; lane++)
+          if (lane_window[lane * span + tick] > lane_most)
+            lane_most = lane_window[lane * span + tick];
+      end
+      $display("gap8_random: port %0d: %0d streams, %0d departures in %0d ticks, at most %0d of a lane and %0d of the port in %0d ticks",
+               port, streams, words, span, lane_most, port_most, ISSUE_WINDOW);
+    endtask
+
+    // port 0, and port 1 for some seeds, carry random streams in which no time is shared and no W ticks hold
+    // more than BACKLOG_LANE_MOST departures of a lane or BACKLOG_PORT_MOST of the port, up to four of them of
+    // gap 8. Some seeds read and write idle streams of the gap-8 streams' lanes and read running streams while
+    // the traffic runs, and some hold dep_ready low for a few cycles now and then. +judged_ticks sets the span
+    // after the first departure; +random_ports, +random_accesses and +random_stalls override the draws
+    task test_gap8_random();
+      longint judged_ticks = 20000;
+      longint unsigned traffic_state = random_state;
+      int     ports_used;
+      bit     with_accesses;
+      bit     with_stalls;
+      int     parity [2];
+      longint start [2];
+      longint first_due [2];
+      longint finish = 0;
+      int     span;
+      int     pause_port [$];
+      longint pause_from [$];
+      int     pause_length [$];
+      int     accesses = 0;
+      int     completed = 0;
+      int     reads = 0;
+      int     writes = 0;
+      int     busy_most = 0;
+      int     gap8_streams [$];
+      logic [127:0] value;
+      int     waits;
+      void'($value$plusargs("judged_ticks=%d", judged_ticks));
+      start_up(64'h0000_0001_8C00_0000 + longint'(seed) * 64'h100);
+
+      // the bus draws from the same generator and its waits follow the clock period, so the draws start again
+      // from the seed, and each period sees the same traffic
+      random_state = traffic_state;
+      ports_used = 1 + next_random() % 2;
+      with_accesses = (next_random() % 3 != 0);
+      with_stalls = (next_random() % 6 == 0);
+      void'($value$plusargs("random_ports=%d", ports_used));
+      void'($value$plusargs("random_accesses=%d", with_accesses));
+      void'($value$plusargs("random_stalls=%d", with_stalls));
+      if (ports_used < 1 || ports_used > 2) begin
+        fail($sformatf("test error: +random_ports=%0d, 1 or 2 allowed", ports_used));
+        ports_used = 1;
+      end
+      span = int'(judged_ticks) + 1200;
+
+      // plans
+      planned.delete();
+      for (int port = 0; port < ports_used; port++) begin
+        plan_port(port, span, port == 0);
+        first_due[port] = span;
+        parity[port] = random_range(0, 1);
+      end
+      foreach (planned[index]) begin
+        if (planned[index].burst_gap < first_due[planned[index].port])
+          first_due[planned[index].port] = planned[index].burst_gap;
+        if (planned[index].gap8)
+          gap8_streams.push_back(index);
+      end
+
+      // short stalls
+      for (int port = 0; port < ports_used && with_stalls; port++) begin
+        longint from = random_range(100, 2000);
+        while (from < first_due[port] + judged_ticks - 500) begin
+          pause_port.push_back(port);
+          pause_from.push_back(from);
+          pause_length.push_back(random_range(1, 4));
+          from += pause_length[$] + random_range(300, 3000);
+        end
+      end
+
+      // contexts
+      foreach (planned[index]) begin
+        planned_stream_t plan = planned[index];
+        $display("gap8_random: port %0d lane %0d stream %0d: inter-frame gap %0d, burst size %0d, inter-burst gap %0d, loop limit %0d, first at S + %0d, %0d departures planned%s",
+                 plan.port, plan.lane, plan.stream, plan.frame_gap, plan.burst_size, plan.burst_gap, plan.loop_limit,
+                 plan.burst_gap, plan.words, plan.gap8 ? ", gap 8" : "");
+        context_write(plan.port, plan.lane, plan.stream, make_context(plan.frame_gap, plan.burst_size,
+                                                                      plan.burst_gap, plan.loop_limit, 1));
+      end
+      all_ready(READY_ALWAYS);
+
+      // arming
+      for (int port = 0; port < ports_used; port++) begin
+        start[port] = now + 2000 + parity[port];
+        arm_port(port, start[port], 0);
+      end
+      for (int port = 0; port < ports_used; port++)
+        if (start[port] + first_due[port] + judged_ticks > finish)
+          finish = start[port] + first_due[port] + judged_ticks;
+      for (int port = 0; port < ports_used; port++)
+        $display("gap8_random: port %0d armed for S = 0x%0h, first departure at S + %0d, judged to S + %0d", port,
+                 start[port], first_due[port], finish - start[port]);
+      foreach (pause_port[index]) begin
+        int port = pause_port[index];
+        span_port.push_back(port);
+        span_from.push_back(start[port] + pause_from[index]);
+        span_until.push_back(start[port] + pause_from[index] + pause_length[index]);
+        ready_mode[port] = READY_SPANS;
+        $display("gap8_random: dep%0d_ready low from S + %0d for %0d cycles", port, pause_from[index],
+                 pause_length[index]);
+      end
+
+      // accesses until the end of the judged span
+      wait_until(start[0] + random_range(0, 200));
+      while (with_accesses && now < finish) begin
+        planned_stream_t target = planned[gap8_streams[random_range(0, gap8_streams.size() - 1)]];
+        int kind = random_range(0, 5);
+        case (kind)
+          0, 1: context_read(target.port, target.lane, target.stream, value, waits);
+          2: begin
+               planned_stream_t other = planned[random_range(0, planned.size() - 1)];
+               context_read(other.port, other.lane, other.stream, value, waits);
+             end
+          3: context_read(target.port, target.lane, random_range(300, 303), value, waits);
+          default: context_write(target.port, target.lane, random_range(300, 303),
+                                 make_context(random_range(8, 4000), random_range(0, 9), random_range(8, 90000),
+                                              random_range(0, 5), next_random() % 4 == 0));
+        endcase
+        accesses++;
+        if (kind >= 4)
+          writes++;
+        else
+          reads++;
+        if (last_command.done && !last_command.aborted && !last_command.error)
+          completed++;
+        if (last_command.waits > busy_most)
+          busy_most = last_command.waits;
+        core_cycles(random_range(0, 40));
+      end
+      wait_until(finish);
+
+      // the words of the span are still presented after it
+      core_cycles(400);
+      if (with_accesses)
+        $display("gap8_random: %0d reads and %0d writes, %0d completed, at most %0d wait states", reads, writes,
+                 completed, busy_most);
+      if (completed != accesses)
+        fail($sformatf("%0d of %0d context accesses completed", completed, accesses));
+      for (int port = 0; port < ports_used; port++) begin
+        report_lateness(port, start[port], finish, 2000);
+        report_judged(port);
+      end
+      final_checks();
+    endtask
+
     // random traffic and configuration
     task test_random();
       start_up(64'h0000_0000_4000_0000 + longint'(next_random()) * 64'h100);
@@ -4192,6 +4531,7 @@ package txs_bench_pkg;
         "context_withhold": test_context_withhold();
         "gap8_between": test_gap8_between();
         "gap8_access": test_gap8_access();
+        "gap8_random": test_gap8_random();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       if (judge_backlog)
