@@ -78,9 +78,13 @@ set_output_delay {*}$core -max $dep_budget $dep_outputs
 set_output_delay {*}$core -min 0 $dep_outputs
 # The frame builders count from the same mean arrival as the partitions'
 # registers, which the fast corner clocks up to 20 ps after the top's own, so
-# the layout gives the departures 30 ps more hold than the budget.
+# the layout gives the departures 30 ps more hold than the budget. Flat, that
+# reference is a partition's register, whose clock shares only the root with
+# the output stage, so the ready inputs lose the common-path credit of the
+# top's deeper tree, which the layout keeps as 45 ps more setup.
 if {$mode eq "layout"} {
     set_output_delay {*}$core -min -30 $dep_outputs
+    set_input_delay {*}$core -max [expr {$dep_budget + 45}] $dep_inputs
 }
 
 # time-sync unit on core_clk
