@@ -52,10 +52,30 @@ run_one() {
 
 export out
 export -f run_one
-xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run < "$out/runs.txt" | sort > "$out/summary.txt"
+xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run < "$out/runs.txt" | sort > "$out/runs_result.txt"
+
+# a run listed in signoff/pending as bench_NAME is a known miss: its failure
+# reads OPEN, and a listed run that passes fails, so that the list stays true
+pending=${BENCH_RUNS_PENDING:-signoff/pending}
+if [ ! -f "$pending" ]; then
+  echo "no pending list at $pending"
+  exit 1
+fi
+while read -r verdict name rest; do
+  if grep -q "^bench_$name " "$pending"; then
+    if [ "$verdict" = PASS ]; then
+      echo "FAIL $name passes but is listed in $pending as bench_$name"
+    else
+      echo "OPEN $name $rest (listed in $pending)"
+    fi
+  else
+    echo "$verdict $name $rest"
+  fi
+done < "$out/runs_result.txt" > "$out/summary.txt"
 cat "$out/summary.txt"
 
 total=$(wc -l < "$out/runs.txt")
 passed=$(grep -c '^PASS' "$out/summary.txt")
-echo "$passed passed, $((total - passed)) failed"
-[ "$passed" -eq "$total" ]
+open=$(grep -c '^OPEN' "$out/summary.txt")
+echo "$passed passed, $open open, $((total - passed - open)) failed"
+[ $((passed + open)) -eq "$total" ]
