@@ -337,8 +337,41 @@ and laid out anew from release 1.3.
        8-cycle loop, so it never won the two cycles back.
      - serious
      - An access never holds back a running stream's pop. One whose stream
-       pops is joined to that pop's write-back, and a slot is withheld only
-       from a candidate more than 24 ticks ahead, or after 16 cycles.
+       pops is joined to that pop's write-back, and other accesses take a
+       free or withheld slot (next row).
      - test=context_reads, context_writes and context_two_streams with
        three seeds, judged by the definition (make ci, bench runs), each
        seen to fail on the RTL before the change
+   * - A stream whose gaps are 8 lost a slot, and with it 2 ticks for good,
+       whenever four departures of its lane fell between two of its own
+       (five pops in the four slots of its loop), and whenever an access
+       withheld a slot ahead of it, so its lane's words left later and later
+       without bound while the lane was not backlogged.
+     - serious
+     - A key called back from its 8-cycle loop pops ahead of an earlier
+       root with lead to spare and of the order bound, and the sorted output
+       queue holds it until the earlier departures have been pushed. No
+       access withholds such a slot, or the slot before it, in a lane that
+       is not backlogged.
+     - test=gap8_between in three arrangements and gap8_access with reads,
+       writes and both, judged by the definition (make ci, bench runs), each
+       seen to fail on the RTL before the change
+   * - With streams of gap 8 in two lanes of a port, a lane's output queue
+       holds words that wait for earlier ones of the other lane, and when it
+       and the pops in flight reach four the room rule holds a called-back
+       pop, which costs that stream 2 ticks for good, so a word that is not
+       backlogged can leave late.
+     - serious
+     - None yet. The seeds that show it are listed as open misses in
+       signoff/pending.
+     - test=gap8_random, seeds 11, 43, 78 and 94 fail (bench runs, open);
+       six other seeds pass, and releases 1.0 to 1.4 fail the same four
+   * - After a later ``tsu_start`` load, a stream whose gaps are 8 keeps the
+       lead that the load took, and a departure of its lane whose time
+       follows one of its pops pops after it and can leave a tick late, which
+       the definition of a backlogged departure did not allow.
+     - moderate
+     - None in the design. The definition counts such a lane's departures as
+       backlogged until the port is armed again, and the interface says so.
+     - none: the testbench's judge does not take this clause, so it holds
+       such departures to the rule without it

@@ -356,8 +356,11 @@ Requests that meet
        of the five cycles after it still follow the timebase that the load
        replaced, counted on, so a departure due in those cycles can be
        presented up to six ticks late even if it reached the launch queue in
-       time. An earlier time can release departures out of order or before
-       their new time until the port is armed again.
+       time. A later time leaves a stream whose gaps are 8 with the lead that
+       the load took, so it and the departures of its lane that follow it
+       can leave late until the port is armed again. An earlier time can
+       release departures out of order or before their new time until the
+       port is armed again.
 
 Partition ports
 ---------------

@@ -48,7 +48,9 @@ Throughput
 A lane issues at most one operation every two cycles, so it carries at most
 575 M departures/s. A stream is popped at most once in 8 cycles, because its
 next departure is ready only 8 cycles after its pop and both of its gaps are
-at least 8 ticks, so one stream carries at most 143.75 M departures/s. A port
+at least 8 ticks, so one stream carries at most 143.75 M departures/s. A
+stream whose gaps are 8 needs the same slot in every four of its lane, and
+the lane keeps that slot for it (see Operations and the issue rules). A port
 presents at most one departure a cycle, 1.15 G departures/s, against the 595
 Mpps that minimum-size frames need. A port reaches that rate only with at
 least eight streams spread over at least two lanes, and a single lane can't
@@ -134,7 +136,9 @@ Reinsert queue
 A popped stream comes back with its next key 8 cycles after its pop. The key
 enters the lane's reinsert queue, which holds up to four entries sorted by key.
 Every operation chooses between the heap root and the head of the reinsert
-queue, so a returning stream never waits behind an idle one.
+queue, so a returning stream never waits behind an idle one. A head that
+entered the queue in the cycle before the operation is called back: its
+stream popped 8 cycles before, in the slot four back.
 
 At most four operations are in flight, and a stream leaves the heap only when
 an operation pops it with an empty reinsert queue, so the streams outside the
@@ -146,36 +150,48 @@ Operations and the issue rules
 Each lane has its own phase of a free-running phase bit, and lanes of a port
 alternate phases. In each cycle of its phase the lane evaluates one operation.
 Let R be the root, Q the head of the reinsert queue (empty if the queue is
-empty) and K the smaller of the two. The operation issues when all of these
-hold:
+empty) and K the smaller of the two. A departure that is popped while an
+earlier one of its lane can still be popped is said to go ahead, and it waits
+in the output queue until the earlier ones have been pushed. The candidate C
+is Q when K is Q, and also when Q is called back, active and due, R is active
+and more than 24 ticks after ``now``, and at most two departures that went
+ahead are in flight or waiting. Otherwise C is R. The operation issues when
+all of these hold:
 
-1. K is pending, or K is active and due. K is due when its time is at most
-   ``now`` + W, modulo 2^35, with the issue window W = 32 ticks.
-2. If K is active and an active stream is in flight, the pair (K time, K
+1. C is pending, or C is active and due. A key is due when its time is at
+   most ``now`` + W, modulo 2^35, with the issue window W = 32 ticks.
+2. If C is active and an active stream is in flight, the pair (C time, C
    stream) is less than the pair (T + 8, S), where T and S are the time and
-   number of the oldest active stream in flight. A stream is in flight from
-   its pop until its next key enters the reinsert queue. Because every gap is
-   at least 8 ticks and in-flight streams were popped in key order, no stream
-   in flight can come back ahead of K, so the lane emits its departures in
-   strict (time, stream) order.
+   number of the earliest active stream in flight, unless C is a called-back
+   Q and at most two departures that went ahead are in flight or waiting. A
+   stream is in flight from its pop until its next key enters the reinsert
+   queue. Every gap is at least 8 ticks, so no stream in flight can come
+   back ahead of such a C.
 3. The lane's output queue has room for this departure and every departure
    in flight.
-4. No context access has waited 16 cycles or more for a free slot, nor 8
-   cycles or more while K is active and more than 24 ticks after ``now``, and
-   K is not a pending entry for the stream of a waiting context access (see
-   Context access).
+4. The slot is not withheld for a context access (see Context access), and C
+   is not a pending entry for the stream of a waiting context access.
 5. The lane is not stopped for arming or clearing.
 
-If K is Q, Q is taken from the queue and popped, and the heap is left as it is
+If C is Q, Q is taken from the queue and popped, and the heap is left as it is
 (forwarding). Otherwise the root is popped and x, the new root entry, is Q, or
 an empty entry if the queue is empty, and x moves down the heap. No operation
-issues when K is idle or empty.
+issues when C is idle or empty.
+
+A stream whose gaps are 8 is called back in every fourth slot while it runs
+on time, and the slot is its own: it pops ahead of an earlier root that has
+lead to spare and of the order bound of rule 2, and no access withholds that
+slot while its lane carries at most 10 departures in 32 ticks. Five pops, its
+own two and three others whose times fall between them, then fit in its
+four slots in a different order. A root passed over in this way pops in the
+next slot more than 22 ticks ahead of its time. At most three departures
+wait, so the output queue can always take the earlier ones.
 
 Each lane gives the port merge a floor, the earliest (time, stream) that it
 can still bring out while its output queue is empty. The floor is the
-smallest of K, if K is active and due, the oldest departure between the root
-stage and the output queue, and the next keys already computed for streams
-in flight. A K that is not due is left out, because every departure queued
+smallest of K, if K is active and due, the earliest departure between the
+root stage and the output queue, and the next keys already computed for
+streams in flight. A K that is not due is left out, because every departure queued
 in another lane was due when it was popped and so comes before it. None of
 these terms falls while the lane runs, so the lane registers the floor twice
 and a floor two cycles old is still a bound. While the lane is arming or
@@ -331,14 +347,19 @@ arming the lane never pops the pending entry of a waiting access's stream,
 so that its arming pop reads the new context.
 
 Once an access has waited 8 cycles, the lane withholds a slot whose candidate
-is active and more than 24 ticks after ``now``, and once it has waited 16
-cycles, the next slot whatever its candidate. A withheld slot delays the pops
-behind it by one slot, so a candidate that gives up its slot after 8 cycles
-still pops more than 22 ticks ahead of its time. The access starts in the
-withheld slot. An access is therefore performed within 24 cycles of reaching
-the lane, even when four streams of gap 8 use every slot, and an access to a
-stream that pops once in 8 cycles is joined within 8 cycles and withholds no
-slot.
+is active, more than 28 ticks after ``now`` and not called back, in a slot
+that is not the one before a key comes back due. A withheld slot delays the
+pops behind it by one slot, so a candidate that gives up its slot then, and
+a root passed over in the next slots, still pop more than 22 ticks ahead of
+their time. A called-back candidate gives up its slot after 8 cycles only
+when it is more than 24 ticks after ``now`` and the two slots before it were
+called back as well, which no lane of at most 10 departures in 32 ticks
+has. After 16 cycles the lane withholds the next slot unless its candidate
+is called back and the slot before was not, and after 18 cycles the next
+slot whatever its candidate. The access starts in the withheld slot. An
+access is therefore performed within 24 cycles of reaching the lane, even
+when four streams of gap 8 use every slot, and an access to a stream that
+pops once in 8 cycles is joined within 8 cycles and withholds no slot.
 
 A pop that issues after the write is performed uses the new context. The
 first departure that uses new gap values is the one after the first pop that
@@ -347,9 +368,14 @@ reads the new context, because a stream's next key is computed at its pop.
 Port merge
 ----------
 
-Each lane's departures enter a four-entry output queue. The port takes the
+Each lane's departures enter a four-entry output queue, sorted by (time,
+stream). The lane offers its head to the port only once no earlier
+departure can still come from the lane, judged against K and the flight
+terms of the floor one cycle old. The first two places are judged in every
+cycle and the floor is two cycles old, so a head that is held always lies
+after the lane's floor. The port takes the
 smallest (time, stream, lane) of the lane queue heads once it comes before
-the floor of every lane whose queue is empty, a head with the same pair as a
+the floor of every lane that offers no head, a head with the same pair as a
 floor going first only from the lower lane. It waits while a lane with an
 empty queue is arming or clearing. A port's departures therefore leave in
 (time, stream, lane) order, whatever the stalls, and a lane never waits for
@@ -392,12 +418,16 @@ A departure is backlogged when, at its time, an earlier departure of its
 port has not yet been presented, when another departure of its port shares
 its time, or when more than 10 departures of its lane or more than 20 of its
 port fall in the W ticks up to its time, its own included, or when a
-departure of its port was presented late in the W ticks before its time. The
-lanes pop late while the output is blocked and regain their lead only at
-their spare issue rate, so the first words after a backlog has cleared can
-still leave late. A stream pops at most once every 8 cycles, so it wins back
-lost lead only where its gaps exceed 8, and a stream whose gaps are 8 stays as
-late as a backlog or a later ``tsu_start`` load has left it. A port presents at most one word a cycle, so departures
+departure of its port was presented late in the W ticks before its time, or
+when its lane holds a stream whose gaps are 8 and a later ``tsu_start`` load
+has come since the port was armed. The lanes pop late while the output is
+blocked and regain their lead only at their spare issue rate, so the first
+words after a backlog has cleared can still leave late. A stream pops at most
+once every 8 cycles, so it wins back lost lead only where its gaps exceed 8.
+Its own slot keeps a stream whose gaps are 8 on time in a lane that is not
+backlogged, but a backlog or a later ``tsu_start`` load takes lead from it
+for good, and a departure of its lane whose time follows one of its own pops
+after it, so such departures can leave late until the port is armed again. A port presents at most one word a cycle, so departures
 with equal times leave in consecutive cycles.
 
 A departure that leaves the launch queue too late to reach the pins within
