@@ -35,6 +35,9 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire queue_valid;
   wire [45:0] queue_head;
   wire queue_fresh;
+  wire queue_second_valid;
+  wire [45:0] queue_second;
+  wire queue_second_fresh;
   wire stream_busy;
   wire [1:0] departures_in_flight;
   wire active_in_flight;
@@ -49,8 +52,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire [45:0] reinsert_key;
   wire output_valid;
   wire output_ready;
-  wire [2:0] output_waiting;
-  wire [2:0] output_count;
+  wire [3:0] output_waiting;
+  wire [3:0] output_count;
   wire returning_next;
   wire [34:0] returning_time;
 
@@ -118,6 +121,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   // issue window
   wire [34:0] root_lead = root[43:9] - now;
   wire [34:0] queue_lead = queue_head[43:9] - now;
+  wire [34:0] queue_second_lead = queue_second[43:9] - now;
+  wire queue_second_due = queue_second_lead[34] | (queue_second_lead[33:0] <= ISSUE_WINDOW);
   wire root_due = root_lead[34] | (root_lead[33:0] <= ISSUE_WINDOW);
   wire queue_due = queue_lead[34] | (queue_lead[33:0] <= ISSUE_WINDOW);
   wire candidate_due = queue_first ? queue_due : root_due;
@@ -153,18 +158,32 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   reg [4:1] jump_age;
   wire root_active = root[45:44] == 2'b01;
   wire queue_active = queue_head[45:44] == 2'b01;
-  wire [2:0] jumps_waiting = {2'd0, jump_age[1]} + {2'd0, jump_age[2]} + {2'd0, jump_age[3]} + {2'd0, jump_age[4]} + output_waiting;
-  wire jump_room = jumps_waiting <= 3'd2;
+  reg jump_room;
+  wire [3:0] jumps_waiting = {3'd0, jump_age[1]} + {3'd0, jump_age[2]} + {3'd0, jump_age[3]} + {3'd0, jump_age[4]} + output_waiting;
+
+  // registered in the cycle before the slot, in which no pop or push falls
+  always @(posedge clk) begin
+    if (!rst_n)
+      jump_room <= 1'b0;
+    else
+      jump_room <= jumps_waiting <= 4'd2;
+  end
+
   wire queue_jump = queue_valid & queue_fresh & queue_active & queue_due & root_active & root_spare & jump_room;
+  // the called-back key can also come second in the queue, behind an
+  // earlier key that waited there while no root popped
+  wire queue_second_active = queue_second[45:44] == 2'b01;
+  wire candidate_spare = queue_first ? queue_spare : root_spare;
+  wire queue_second_jump = queue_second_valid & queue_second_fresh & queue_second_active & queue_second_due & candidate_active & candidate_spare & jump_room;
   wire queue_chosen = queue_first | queue_jump;
-  wire [45:0] chosen = queue_chosen ? queue_head : root;
+  wire [45:0] chosen = queue_second_jump ? queue_second : queue_chosen ? queue_head : root;
   wire chosen_pending = chosen[45:44] == 2'b00;
   wire chosen_active = chosen[45:44] == 2'b01;
-  wire chosen_due = queue_chosen ? queue_due : root_due;
-  wire chosen_before_bound = queue_chosen ? queue_before_bound : root_before_bound;
-  wire chosen_withhold_lead = queue_chosen ? queue_withhold_lead : root_withhold_lead;
-  wire chosen_spare = queue_chosen ? queue_spare : root_spare;
-  wire chosen_fresh = queue_chosen & queue_fresh;
+  wire chosen_due = queue_second_jump | (queue_chosen ? queue_due : root_due);
+  wire chosen_before_bound = ~queue_second_jump & (queue_chosen ? queue_before_bound : root_before_bound);
+  wire chosen_withhold_lead = ~queue_second_jump & (queue_chosen ? queue_withhold_lead : root_withhold_lead);
+  wire chosen_spare = ~queue_second_jump & (queue_chosen ? queue_spare : root_spare);
+  wire chosen_fresh = queue_second_jump | (queue_chosen & queue_fresh);
 
   // stream of a waiting access. the stream compares run beside the key
   // compare, off the root path
@@ -172,7 +191,8 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire access_waiting = ctx_req & ~access_open;
   wire root_held = access_waiting & (root[8:0] == ctx_stream);
   wire queue_held = access_waiting & (queue_head[8:0] == ctx_stream);
-  wire chosen_held = queue_chosen ? queue_held : root_held;
+  wire queue_second_held = access_waiting & (queue_second[8:0] == ctx_stream);
+  wire chosen_held = queue_second_jump ? queue_second_held : queue_chosen ? queue_held : root_held;
 
   // a key that comes back before the next slot and is due in it
   reg fresh_next;
@@ -187,24 +207,25 @@ module txs_lane #(parameter LANE_INDEX = 0) (
 
   // issue rules
   wire withhold;
-  wire [2:0] output_load = output_count + {1'b0, departures_in_flight};
+  wire [3:0] output_load = output_count + {2'b0, departures_in_flight};
   wire due_rule = chosen_pending | (chosen_active & chosen_due);
   wire order_kept = ~chosen_active | ~bound_valid | chosen_before_bound;
   wire order_rule = order_kept | (chosen_fresh & jump_room);
-  wire room_rule = output_load <= 3'd3;
+  wire room_rule = output_load <= 4'd7;
   wire run_rule = ~clear_running & ~arm & ((arm_state == RUNNING) | ((arm_state == REINSERTING) & chosen_pending));
   // an access never holds back a running stream, whose lost lead a stream of
   // gap 8 never wins back. arming pops wait for it, so that they read the new context
   wire access_rule = ~withhold & ~(chosen_held & chosen_pending);
   wire issue = issue_phase & due_rule & order_rule & room_rule & access_rule & run_rule;
-  wire root_pop = issue & ~queue_chosen;
-  wire queue_remove = issue & queue_valid;
+  wire root_pop = issue & ~queue_chosen & ~queue_second_jump;
+  wire queue_remove = issue & queue_valid & ~queue_second_jump;
+  wire queue_second_remove = issue & queue_second_jump;
 
   always @(posedge clk) begin
     if (!rst_n)
       jump_age <= 4'd0;
     else
-      jump_age <= {jump_age[3:1], issue & ((~queue_first & queue_chosen) | ~order_kept)};
+      jump_age <= {jump_age[3:1], issue & (queue_second_jump | (~queue_first & queue_chosen) | ~order_kept)};
   end
 
   // configuration access, joined to a pop of its stream or in a free issue slot
@@ -322,9 +343,13 @@ module txs_lane #(parameter LANE_INDEX = 0) (
     .insert(reinsert_valid),
     .insert_key(reinsert_key),
     .remove(queue_remove),
+    .remove_second(queue_second_remove),
     .head_valid(queue_valid),
     .head(queue_head),
-    .head_fresh(queue_fresh)
+    .head_fresh(queue_fresh),
+    .second_valid(queue_second_valid),
+    .second(queue_second),
+    .second_fresh(queue_second_fresh)
   );
 
   txs_lane_context u_context (
@@ -373,7 +398,7 @@ module txs_lane #(parameter LANE_INDEX = 0) (
   wire [45:0] second_word;
   wire [43:0] push_key = {depart_word[36:2], depart_word[45:37]};
   wire [43:0] head_key = {out_word[36:2], out_word[45:37]};
-  wire [43:0] second_key = {second_word[36:2], second_word[45:37]};
+  wire [43:0] waiting_second_key = {second_word[36:2], second_word[45:37]};
 
   heap_key_less u_candidate_push (
     .a({2'b01, candidate_key}),
@@ -401,13 +426,13 @@ module txs_lane #(parameter LANE_INDEX = 0) (
 
   heap_key_less u_candidate_second (
     .a({2'b01, candidate_key}),
-    .b({2'b01, second_key}),
+    .b({2'b01, waiting_second_key}),
     .less(second_after_candidate)
   );
 
   heap_key_less u_flight_second (
     .a({2'b01, flight_key}),
-    .b({2'b01, second_key}),
+    .b({2'b01, waiting_second_key}),
     .less(second_after_flight)
   );
 

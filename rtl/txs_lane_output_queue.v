@@ -13,28 +13,28 @@ module txs_lane_output_queue (
   output [45:0] head,
   output head_ready,
   output [45:0] second,
-  output [2:0] waiting,
-  output reg [2:0] count
+  output [3:0] waiting,
+  output reg [3:0] count
 );
 
   // entries in (time, stream) order from the read pointer. a departure that
   // went ahead of an earlier one is held until that one has been pushed, so
   // each entry carries a clear bit, set at the push or later in the first
   // two places. an entry that becomes the head has been judged there
-  reg [1:0] read_pointer;
-  reg [3:0] clear;
-  wire [45:0] entry [0:3];
-  wire [3:0] member;
-  wire [3:0] ahead;
-  wire [3:0] offset_zero;
-  wire [3:0] reachable;
+  reg [2:0] read_pointer;
+  reg [7:0] clear;
+  wire [45:0] entry [0:7];
+  wire [7:0] member;
+  wire [7:0] ahead;
+  wire [7:0] offset_zero;
+  wire [7:0] reachable;
   wire [43:0] push_key = {push_word[36:2], push_word[45:37]};
 
   genvar index;
   generate
-    for (index = 0; index < 4; index = index + 1) begin : g_position
-      localparam [1:0] POSITION = index;
-      wire [1:0] offset = POSITION - read_pointer;
+    for (index = 0; index < 8; index = index + 1) begin : g_position
+      localparam [2:0] POSITION = index;
+      wire [2:0] offset = POSITION - read_pointer;
       wire entry_before_push;
 
       heap_key_less u_order (
@@ -45,18 +45,18 @@ module txs_lane_output_queue (
 
       assign member[index] = {1'b0, offset} < count;
       assign ahead[index] = member[index] & entry_before_push;
-      assign offset_zero[index] = offset == 2'd0;
+      assign offset_zero[index] = offset == 3'd0;
       assign reachable[index] = {1'b0, offset} <= count;
     end
   endgenerate
 
   // the pushed word goes after the entries ahead of it, and the rest move up one
-  wire [3:0] insert_here;
-  wire [3:0] move_up;
+  wire [7:0] insert_here;
+  wire [7:0] move_up;
 
   generate
-    for (index = 0; index < 4; index = index + 1) begin : g_entry
-      localparam integer PREVIOUS = (index + 3) % 4;
+    for (index = 0; index < 8; index = index + 1) begin : g_entry
+      localparam integer PREVIOUS = (index + 7) % 8;
       wire gated_clk;
       reg [45:0] stored;
       wire first_after = offset_zero[index] | ahead[PREVIOUS];
@@ -79,35 +79,36 @@ module txs_lane_output_queue (
   endgenerate
 
   // clear bits
-  wire [1:0] second_pointer = read_pointer + 2'd1;
-  wire [3:0] clear_now = clear | ({3'd0, head_clear} << read_pointer) | ({3'd0, second_clear} << second_pointer);
+  wire [2:0] second_pointer = read_pointer + 3'd1;
+  wire [7:0] clear_now = clear | ({7'd0, head_clear} << read_pointer) | ({7'd0, second_clear} << second_pointer);
 
   always @(posedge clk) begin
     if (!rst_n || flush)
-      clear <= 4'd0;
+      clear <= 8'd0;
     else
-      clear <= (insert_here & {4{push_clear}}) | (move_up & {clear_now[2:0], clear_now[3]}) |
+      clear <= (insert_here & {8{push_clear}}) | (move_up & {clear_now[6:0], clear_now[7]}) |
                (~insert_here & ~move_up & clear_now);
   end
 
   always @(posedge clk) begin
     if (!rst_n || flush) begin
-      read_pointer <= 2'd0;
-      count <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 4'd0;
     end else begin
-      read_pointer <= read_pointer + {1'b0, take};
-      count <= count + {2'd0, push} - {2'd0, take};
+      read_pointer <= read_pointer + {2'b0, take};
+      count <= count + {3'd0, push} - {3'd0, take};
     end
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != 4'd0;
   assign head = entry[read_pointer];
   assign head_ready = clear[read_pointer];
   assign second = entry[second_pointer];
 
   // entries still held
-  wire [3:0] held = member & ~clear;
+  wire [7:0] held = member & ~clear;
 
-  assign waiting = {2'd0, held[0]} + {2'd0, held[1]} + {2'd0, held[2]} + {2'd0, held[3]};
+  assign waiting = {3'd0, held[0]} + {3'd0, held[1]} + {3'd0, held[2]} + {3'd0, held[3]} +
+                   {3'd0, held[4]} + {3'd0, held[5]} + {3'd0, held[6]} + {3'd0, held[7]};
 
 endmodule

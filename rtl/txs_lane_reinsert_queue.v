@@ -6,9 +6,13 @@ module txs_lane_reinsert_queue (
   input insert,
   input [45:0] insert_key,
   input remove,
+  input remove_second,
   output head_valid,
   output [45:0] head,
-  output reg head_fresh
+  output reg head_fresh,
+  output second_valid,
+  output [45:0] second,
+  output reg second_fresh
 );
 
   reg [3:0] valid;
@@ -45,7 +49,7 @@ module txs_lane_reinsert_queue (
       if (index < 3) begin : g_shift
         clock_gate u_gate (
           .clk(clk),
-          .enable((insert & ~precedes[index]) | remove),
+          .enable((insert & ~precedes[index]) | remove | (remove_second & (index != 0))),
           .scan_en(scan_en),
           .gated_clk(gated_clk)
         );
@@ -73,19 +77,24 @@ module txs_lane_reinsert_queue (
       valid <= 4'd0;
     else if (insert)
       valid <= {valid[2:0], 1'b1};
-    else if (remove)
+    else if (remove || remove_second)
       valid <= {1'b0, valid[3:1]};
   end
 
-  // head inserted in the cycle before
+  // head or second entry inserted in the cycle before
   always @(posedge clk) begin
-    if (!rst_n || flush)
+    if (!rst_n || flush) begin
       head_fresh <= 1'b0;
-    else
+      second_fresh <= 1'b0;
+    end else begin
       head_fresh <= insert & ~precedes[0];
+      second_fresh <= insert & precedes[0] & ~precedes[1];
+    end
   end
 
   assign head_valid = valid[0];
   assign head = entry[0];
+  assign second_valid = valid[1];
+  assign second = entry[1];
 
 endmodule
