@@ -356,16 +356,18 @@ and laid out anew from release 1.3.
      - test=gap8_between in three arrangements and gap8_access with reads,
        writes and both, judged by the definition (make ci, bench runs), each
        seen to fail on the RTL before the change
-   * - With streams of gap 8 in two lanes of a port, a lane's output queue
-       holds words that wait for earlier ones of the other lane, and when it
-       and the pops in flight reach four the room rule holds a called-back
-       pop, which costs that stream 2 ticks for good, so a word that is not
-       backlogged can leave late.
+   * - In random traffic a stream whose gaps are 8 still lost its slot when
+       a key that had waited in the reinsert queue, while the lane popped
+       only from the queue, fell due just as the stream came back behind it,
+       and when a run of pops and a departure that went ahead filled the
+       four-entry output queue, whose room rule then held the next
+       called-back pop.
      - serious
-     - None yet. The seeds that show it are listed as open misses in
-       signoff/pending.
-     - test=gap8_random, seeds 11, 43, 78 and 94 fail (bench runs, open);
-       six other seeds pass, and releases 1.0 to 1.4 fail the same four
+     - The called-back key also pops from the queue's second place, and the
+       output queue holds eight departures with room for seven.
+     - test=gap8_random, ten seeds (make ci, bench runs) and seeds 1 to 220
+       at both periods; seeds 11, 43, 78 and 94 fail on release 1.4's RTL and
+       on the first form of the mend
    * - After a later ``tsu_start`` load, a stream whose gaps are 8 keeps the
        lead that the load took, and a departure of its lane whose time
        follows one of its pops pops after it and can leave a tick late, which

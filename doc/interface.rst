@@ -313,7 +313,7 @@ Requests that meet
      - Order is free: that pop uses the old or the new context, and every
        pop issued after the write completes uses the new one. A departure is
        popped at most 32 ticks before its time, and only once the departure
-       26 places before it in its lane has been presented.
+       30 places before it in its lane has been presented.
    * - Context access during arming
      - Performed. A context write whose ``CTX_CMD`` write completes before
        the ``ARM`` write begins is used by every arming pop of the port. One

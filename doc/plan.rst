@@ -136,9 +136,10 @@ Reinsert queue
 A popped stream comes back with its next key 8 cycles after its pop. The key
 enters the lane's reinsert queue, which holds up to four entries sorted by key.
 Every operation chooses between the heap root and the head of the reinsert
-queue, so a returning stream never waits behind an idle one. A head that
-entered the queue in the cycle before the operation is called back: its
-stream popped 8 cycles before, in the slot four back.
+queue, so a returning stream never waits behind an idle one. An entry that
+entered the queue in the cycle before the operation, as its head or second,
+is called back: its stream popped 8 cycles before, in the slot four back.
+The queue can give up its head or its second entry.
 
 At most four operations are in flight, and a stream leaves the heap only when
 an operation pops it with an empty reinsert queue, so the streams outside the
@@ -150,20 +151,23 @@ Operations and the issue rules
 Each lane has its own phase of a free-running phase bit, and lanes of a port
 alternate phases. In each cycle of its phase the lane evaluates one operation.
 Let R be the root, Q the head of the reinsert queue (empty if the queue is
-empty) and K the smaller of the two. A departure that is popped while an
-earlier one of its lane can still be popped is said to go ahead, and it waits
-in the output queue until the earlier ones have been pushed. The candidate C
-is Q when K is Q, and also when Q is called back, active and due, R is active
-and more than 24 ticks after ``now``, and at most two departures that went
-ahead are in flight or waiting. Otherwise C is R. The operation issues when
-all of these hold:
+empty), Q2 the queue's second entry and K the smaller of R and Q. A
+departure that is popped while an earlier one of its lane can still be
+popped is said to go ahead, and it waits in the output queue until the
+earlier ones have been pushed. The candidate C is Q2 when Q2 is called back,
+active and due, K is active and more than 24 ticks after ``now``, and at
+most two departures that went ahead are in flight or waiting (counted in
+the cycle before the slot). Otherwise C is Q when K is Q, and also when Q is
+called back, active and due, R is active and more than 24 ticks after
+``now``, and at most two departures that went ahead wait. Otherwise C is R.
+The operation issues when all of these hold:
 
 1. C is pending, or C is active and due. A key is due when its time is at
    most ``now`` + W, modulo 2^35, with the issue window W = 32 ticks.
 2. If C is active and an active stream is in flight, the pair (C time, C
    stream) is less than the pair (T + 8, S), where T and S are the time and
-   number of the earliest active stream in flight, unless C is a called-back
-   Q and at most two departures that went ahead are in flight or waiting. A
+   number of the earliest active stream in flight, unless C is called back
+   and at most two departures that went ahead are in flight or waiting. A
    stream is in flight from its pop until its next key enters the reinsert
    queue. Every gap is at least 8 ticks, so no stream in flight can come
    back ahead of such a C.
@@ -173,19 +177,22 @@ all of these hold:
    is not a pending entry for the stream of a waiting context access.
 5. The lane is not stopped for arming or clearing.
 
-If C is Q, Q is taken from the queue and popped, and the heap is left as it is
-(forwarding). Otherwise the root is popped and x, the new root entry, is Q, or
-an empty entry if the queue is empty, and x moves down the heap. No operation
-issues when C is idle or empty.
+If C is Q or Q2, it is taken from the queue and popped, and the heap is left
+as it is (forwarding). Otherwise the root is popped and x, the new root
+entry, is Q, or an empty entry if the queue is empty, and x moves down the
+heap. No operation issues when C is idle or empty.
 
 A stream whose gaps are 8 is called back in every fourth slot while it runs
-on time, and the slot is its own: it pops ahead of an earlier root that has
-lead to spare and of the order bound of rule 2, and no access withholds that
-slot while its lane carries at most 10 departures in 32 ticks. Five pops, its
-own two and three others whose times fall between them, then fit in its
-four slots in a different order. A root passed over in this way pops in the
-next slot more than 22 ticks ahead of its time. At most three departures
-wait, so the output queue can always take the earlier ones.
+on time, and the slot is its own: it pops ahead of an earlier root or queue
+head that has lead to spare and of the order bound of rule 2, and no access
+withholds that slot while its lane carries at most 10 departures in 32
+ticks. Five pops, its own two and three others whose times fall between
+them, then fit in its four slots in a different order, and a key that
+waited in the queue while the lane popped only from the queue does not
+take the slot when it falls due just as the stream comes back. A key
+passed over in this way pops in the next slot more than 22 ticks ahead of
+its time. At most three departures wait, so the output queue can always
+take the earlier ones.
 
 Each lane gives the port merge a floor, the earliest (time, stream) that it
 can still bring out while its output queue is empty. The floor is the
@@ -368,8 +375,9 @@ reads the new context, because a stream's next key is computed at its pop.
 Port merge
 ----------
 
-Each lane's departures enter a four-entry output queue, sorted by (time,
-stream). The lane offers its head to the port only once no earlier
+Each lane's departures enter an eight-entry output queue, sorted by (time,
+stream), and rule 3 lets a lane have at most seven departures queued or in
+flight. The lane offers its head to the port only once no earlier
 departure can still come from the lane, judged against K and the flight
 terms of the floor one cycle old. The first two places are judged in every
 cycle and the floor is two cycles old, so a head that is held always lies
