@@ -19,8 +19,9 @@ GRADE ?=
 # each level's constraints, and the files that they source
 sdc_of = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
 SDC_SOURCES =
-# the grade's layout settings that the stage keys take besides their own
-GRADE_LAYOUT_SETTINGS =
+# layout settings that the stage keys take besides their own, which a grade
+# replaces with its own
+GRADE_LAYOUT_SETTINGS = $(empty) keep-clock-tree-$(KEEP_CLOCK_TREE_$*)
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
@@ -88,6 +89,7 @@ PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTIT
 VIEWS_$(TOP) = $(PARTITION_VIEWS)
 
 layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=$(call sdc_of,$*) HOLD_MARGIN=$(HOLD_MARGIN_$*) \
+	KEEP_CLOCK_TREE=$(KEEP_CLOCK_TREE_$*) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
 	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" BLOCK_CLOCK="$(filter %_clock.txt,$(VIEWS_$*))" \
 	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1

@@ -27,6 +27,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFL* DHL* DLL
 
 # floorplan
 PARTITION_UTILIZATION = 0.62
+# the partition's M5 straps at half release 1.0's pitch: with the lane's
+# called-back slot the static drop read 0.814% (VSS) against 0.75% at an
+# SRAM clock buffer, as the grade's did at release 1.0's pitch (G04)
+PARTITION_M5_PITCH = 2.7
 # release 1.0's partition outline, its core width the die less the margin,
 # which every later layout keeps
 PARTITION_CORE_WIDTH = 163.782
@@ -62,6 +66,12 @@ LAYOUT_EFFORT = high
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
 SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# the partition's tree as built: repair may not resize its buffers for
+# skew. With the lane's called-back slot the partition's repair put the
+# timebase's input registers 51 ps after the port registers' mean, against
+# sign-off's 43.5, as it did at the grade (G02). The top's repair stays free.
+KEEP_CLOCK_TREE_txs_port = 1
+KEEP_CLOCK_TREE_burnet_txs =
 
 # timing repair after the tree and at global route, in ps
 SETUP_MARGIN = 10

@@ -31,10 +31,11 @@ VT_BUDGET_txs_port := $(call grade_figure,grade_slvt_plan_txs_port)
 VT_BUDGET_burnet_txs := $(call grade_figure,grade_slvt_plan_burnet_txs)
 export VT_BUDGET_PCT = $(VT_BUDGET_$*)
 export VT_LIMIT_PCT := $(call grade_figure,grade_slvt_limit)
-GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*) keep-clock-tree-$(KEEP_CLOCK_TREE) $(CTS_BUF_LIST)
+GRADE_LAYOUT_SETTINGS = $(empty) vt-budget-$(VT_BUDGET_$*) keep-clock-tree-$(KEEP_CLOCK_TREE_$*) $(CTS_BUF_LIST)
 
 # the clock trees as built: repair may not resize their buffers for skew
-export KEEP_CLOCK_TREE = 1
+KEEP_CLOCK_TREE_txs_port = 1
+KEEP_CLOCK_TREE_burnet_txs = 1
 # and built of buffers of four times the smallest drive or more: with the
 # SLVT libraries the tree builder balanced a branch of the partition's tree
 # with BUFx2 and BUFx3 cells (74 of them, against one at release 1.0), whose
