@@ -88,10 +88,13 @@ set_output_delay {*}$core -min 0 $dep_outputs
 # the layout gives the departures 30 ps more hold than the budget. That
 # register shares only the clock's root with the output stage, so the
 # departures also lose the common-path credit of the top's deeper tree (39 ps
-# at the grade), which the layout keeps as 45 ps more setup.
+# at the grade), which the layout keeps as 45 ps more setup, and so do the
+# ready inputs. Their margin also leaves repair the room to delay the short
+# branch of the output stage's credit count for hold.
 if {$mode eq "layout"} {
     set_output_delay {*}$core -min -30 $dep_outputs
     set_output_delay {*}$core -max [expr {$dep_budget + 45}] $dep_outputs
+    set_input_delay {*}$core -max [expr {$dep_budget + 45}] $dep_inputs
 }
 
 # time-sync unit on core_clk
