@@ -205,6 +205,11 @@ def command_job(args):
     else:
         lines.append("registers: paired")
         lines.append("cloned_gates: allow")
+        # the clock tree step can leave a gate's registers split over its
+        # copies so that no copy pairs with the original, which the checker
+        # then reads as registers without partner; read as enables, the
+        # gates and their copies compare register by register
+        lines.append("clock_gates: as_enables")
     lines.append(f"clock: {quoted(args.clock)}")
 
     # the pulse check is off with two clocks, and after the clock tree step,
