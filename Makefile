@@ -22,6 +22,8 @@ SDC_SOURCES =
 # layout settings that the stage keys take besides their own, which a grade
 # replaces with its own
 GRADE_LAYOUT_SETTINGS = $(empty) keep-clock-tree-$(KEEP_CLOCK_TREE_$*)
+# placement density, a level's own where it has one
+place_density = $(or $(PLACE_DENSITY_$*),$(PLACE_DENSITY))
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
@@ -89,7 +91,7 @@ PARTITION_VIEWS = $(BUILD)/$(PARTITION)/views/$(PARTITION).lef $(BUILD)/$(PARTIT
 VIEWS_$(TOP) = $(PARTITION_VIEWS)
 
 layout = mkdir -p $(BUILD)/$*/reports && LEVEL=$* SIGNOFF_MODE=$(or $(3),func) SDC_FILE=$(call sdc_of,$*) HOLD_MARGIN=$(HOLD_MARGIN_$*) \
-	KEEP_CLOCK_TREE=$(KEEP_CLOCK_TREE_$*) \
+	KEEP_CLOCK_TREE=$(KEEP_CLOCK_TREE_$*) PLACE_DENSITY=$(place_density) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS_$*) CLOCK_LAYERS=$(CLOCK_LAYERS_$*) \
 	BLOCK_LEFS="$(filter %.lef,$(VIEWS_$*))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$*))" BLOCK_CLOCK="$(filter %_clock.txt,$(VIEWS_$*))" \
 	IN_FILE=$(firstword $| $<) OUT_FILE=$@ REPORTS=$(BUILD)/$*/reports $(LAYOUT_RUN) $(1) > $(BUILD)/$*/reports/$(2).log 2>&1
@@ -111,7 +113,7 @@ $(BUILD)/%/3_power.odb: $(BUILD)/%/power.key | $(BUILD)/%/2_floorplan.odb
 
 # scan: the flops take their scan twins, and chains are stitched after a first placement
 $(BUILD)/%/scan.key: $(BUILD)/%/3_power.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/vt_budget.tcl flow/scan.tcl flow/$*_scan.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(SCAN_CHAINS) $(PLACE_DENSITY) $(THREADS)$(GRADE_LAYOUT_SETTINGS))
+	$(call refresh_key,$(BUILD)/$*/3_power.odb flow/common.tcl flow/vt_budget.tcl flow/scan.tcl flow/$*_scan.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(SCAN_CHAINS) $(place_density) $(THREADS)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/3_1_scan.odb: export SCAN_CHAIN_FILE = $(@D)/scan_chains.tsv
 $(BUILD)/%/3_1_scan.odb: $(BUILD)/%/scan.key | $(BUILD)/%/3_power.odb
@@ -121,7 +123,7 @@ $(BUILD)/%/scan_chains.tsv: $(BUILD)/%/3_1_scan.odb
 	@test -f $@
 
 $(BUILD)/%/place.key: $(BUILD)/%/3_1_scan.odb FORCE
-	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/vt_budget.tcl flow/place.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(PLACE_DENSITY) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)$(GRADE_LAYOUT_SETTINGS))
+	$(call refresh_key,$(BUILD)/$*/3_1_scan.odb flow/common.tcl flow/vt_budget.tcl flow/place.tcl $(call sdc_of,$*) $(SDC_SOURCES) $(VIEWS_$*),$(place_density) $(THREADS) $(SIGNAL_LAYERS_$*) $(CLOCK_LAYERS_$*)$(GRADE_LAYOUT_SETTINGS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/place.key | $(BUILD)/%/3_1_scan.odb
 	$(call layout,flow/place.tcl,place)

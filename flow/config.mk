@@ -53,6 +53,10 @@ SCAN_CHAINS = 8
 
 # placement
 PLACE_DENSITY = 0.68
+# The top's logic at 1.15 GHz spreads further: with the partition of the
+# lane's called-back slot, 177 cells gathered in 9 by 5 um at the south edge
+# beside x = 134 um, where detailed routing left 14 violations in one knot.
+PLACE_DENSITY_burnet_txs = 0.62
 
 # cells kept out from the clock tree on, besides those above
 # The DC sizes of the clock gate ask 75 to 115 ps of enable setup, against

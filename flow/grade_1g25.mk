@@ -44,6 +44,9 @@ KEEP_CLOCK_TREE_burnet_txs = 1
 CTS_BUF_LIST = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_BUF_LIST
 
+# the top's placement density as released
+PLACE_DENSITY_burnet_txs =
+
 # each level's design description at the grade, for sign-off's
 # configurations of the grade: the core clock at the grade's period
 GRADE_DESIGNS = $(BUILD)/designs
