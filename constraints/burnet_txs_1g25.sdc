@@ -117,6 +117,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # the same common-path credit as the departures', kept as setup in the layout
 if {$mode eq "layout"} {
     set_output_delay {*}$core -max [expr {$scan_out_budget + 45}] [get_ports {scan_out[*]}]
+    set_input_delay {*}$core -max [expr {$scan_in_budget + 45}] [get_ports {scan_in[*]}]
 }
 
 # The scan links into the partitions carry no data in functional mode: a
