@@ -43,6 +43,7 @@ package txs_bench_pkg;
   // have lead to spare: 8 cycles of waiting, the next slot and its read cycle
   localparam int ACCESS_LIMIT_CYCLES = 24;
   localparam int SPARE_ACCESS_CYCLES = 11;
+  localparam longint GAP8_ROUND_TICKS = 600;
 
   typedef struct {
     logic [15:0] address;
@@ -3970,11 +3971,17 @@ package txs_bench_pkg;
     task test_gap8_between();
       int     between = 0;
       longint judged_ticks = 20000;
+      void'($value$plusargs("between=%d", between));
+      void'($value$plusargs("judged_ticks=%d", judged_ticks));
+      gap8_between(1, 0, between, 2, judged_ticks);
+      report_judged(0);
+      final_checks();
+    endtask
+
+    task gap8_between(int ports, int lane, int between, int spans, longint judged_ticks);
       longint offsets [$];
       longint start;
       string  text = "";
-      void'($value$plusargs("between=%d", between));
-      void'($value$plusargs("judged_ticks=%d", judged_ticks));
       case (between)
         0: offsets = '{9, 10, 11, 12};
         1: offsets = '{9, 11, 13, 15};
@@ -3986,31 +3993,38 @@ package txs_bench_pkg;
       start_up(64'h0000_0001_8400_0000 + longint'(seed) * 64'h100);
 
       // streams
-      context_write(0, 0, 5, make_context(8, 16'hFFFF, 8, 0, 1));
+      context_write(0, lane, 5, make_context(8, 16'hFFFF, 8, 0, 1));
+      for (int port = 1; port < ports; port++)
+        context_write_again(port, lane, 5);
       foreach (offsets[index]) begin
-        context_write(0, 0, 20 + index, make_context(32, 16'hFFFF, offsets[index], 0, 1));
+        context_write(0, lane, 20 + index, make_context(32, 16'hFFFF, offsets[index], 0, 1));
+        for (int port = 1; port < ports; port++)
+          context_write_again(port, lane, 20 + index);
         text = {text, index > 0 ? ", " : " ", $sformatf("%0d at S + %0d", 20 + index, offsets[index])};
       end
       all_ready(READY_ALWAYS);
 
       // the backlog judge alone rules on the times
-      strict[0] = 0;
-      exact_release[0] = 0;
-      $display("gap8_between: lane 0 stream 5 at S + 8 and every 8 ticks, streams%s, and every 32 ticks", text);
+      for (int port = 0; port < ports; port++) begin
+        strict[port] = 0;
+        exact_release[port] = 0;
+      end
+      $display("gap8_between: %s %0d stream 5 at S + 8 and every 8 ticks, streams%s, and every 32 ticks",
+               ports > 1 ? "each port's lane" : "lane", lane, text);
 
-      // two judged spans, the second start an odd number of ticks after the first, so that the times meet the
+      // judged spans, the second start an odd number of ticks after the first, so that the times meet the
       // lane's issue phase both ways round
-      for (int round = 0; round < 2; round++) begin
+      for (int round = 0; round < spans; round++) begin
         longint previous = start;
         start = now + 2000;
         if (round == 1 && (start - previous) % 2 == 0)
           start++;
-        arm_port(0, start, 0);
+        for (int port = 0; port < ports; port++)
+          arm_port(port, start, 0);
         wait_until(start + 8 + judged_ticks);
-        report_lateness(0, start, start + 8 + judged_ticks, 1000);
+        for (int port = 0; port < ports; port++)
+          report_lateness(port, start, start + 8 + judged_ticks, 1000);
       end
-      report_judged(0);
-      final_checks();
     endtask
 
     // Software reads lane 0 stream 300, which never pops, over and over from S + 1500, while a stream of gaps 8 and
@@ -4471,6 +4485,26 @@ package txs_bench_pkg;
       end
       all_ready(READY_RANDOM);
       core_cycles(1000);
+      final_checks();
+      gap8_rounds();
+    endtask
+
+    // After a reset each, one lane of every port after another carries a stream of gaps 8 and four gap-32 streams
+    // whose times fall between its own, and the backlog judge rules on every word. Each round takes new judges,
+    // because the timebase starts again below the arming times that the old ones hold
+    task gap8_rounds();
+      for (int lane = 0; lane < lanes; lane++) begin
+        hold_reset(1, 1);
+        for (int port = 0; port < PORTS; port++) begin
+          if (judge_backlog)
+            close_backlog(port);
+          backlog[port] = new(port);
+        end
+        judge_backlog = 1;
+        gap8_between(PORTS, lane, 0, 1, GAP8_ROUND_TICKS);
+        for (int port = 0; port < PORTS; port++)
+          report_judged(port);
+      end
       final_checks();
     endtask
 
