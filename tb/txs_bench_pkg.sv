@@ -4494,6 +4494,8 @@ package txs_bench_pkg;
     // because the timebase starts again below the arming times that the old ones hold
     task gap8_rounds();
       for (int lane = 0; lane < lanes; lane++) begin
+        // reached on a rising core edge, where the bench and the design would count the reset's edges apart
+        @(negedge vif.core_clk);
         hold_reset(1, 1);
         for (int port = 0; port < PORTS; port++) begin
           if (judge_backlog)
