@@ -238,3 +238,25 @@ ECO 1's own checks
        2, and in turn in each of the 18 lanes
      - "transfer to 0x0024 still waiting after 600 cycles", BENCH FAIL in
        each; the run before the extension passed the first copy
+   * - The gap-8 runs (``gap8_between``, ``gap8_access``)
+     - release 1.4's RTL, and the lane RTL of releases 1.0, 1.2 and 1.3
+     - "lane 0 stream 23 due S + 268 presented at S + 269 in cycle 2969, 1
+       tick late and not backlogged" (between), "lane 0 stream 5 due S +
+       13752 ... 1 tick late and not backlogged" after 109 reads (access),
+       and the like with writes, BENCH FAIL each; the controls pass
+   * - ``gap8_random`` (bench runs outside sign-off's bench)
+     - release 1.4's lane RTL, and two earlier forms of the mend
+     - seeds 39, 51 and 79 fail on release 1.4's lanes, and seeds 11, 43,
+       78 and 94 on those and on the first form (commit 8a795aa), "1 tick
+       late and not backlogged"; seed 176 fails at both periods on a form
+       that popped from second place with a four-entry output queue
+   * - Listed runs in ``tools/bench_runs.sh``
+     - ``signoff/pending`` still listing the four ``gap8_random`` seeds
+       after the mend that passes them
+     - "FAIL test-gap8_random_seed-11_judge_backlog passes but is listed",
+       and the same for seeds 43, 78 and 94
+   * - The ``random`` run's gap-8 rounds (sign-off's bench)
+     - copies of the RTL with the ``queue_jump`` condition or the reset
+       of ``head_fresh`` mutated (sign-off's mutation check)
+     - partition mutants 2, 90, 93 and 101 and top mutant 16 caught, each
+       as a word a tick late and not backlogged in a lane's round
