@@ -7,11 +7,53 @@ places the top in the L outline around its time-sync unit, feeds the supplies
 at bumps over the top's M8 and M9 straps, and connects the AHB-Lite slave, the
 time-sync unit's timebase and the six frame builders.
 
-The current release is 1.4, with layouts of both levels at 1.15 GHz and at
-1.25 GHz (R19, signed off in S32 to S34). What it changes for the chip is in
-the section Release 1.4. Figures in the later sections name the run they
+The current release is 1.5, with layouts of both levels at 1.15 GHz and at
+1.25 GHz (R22, sign-off runs S37 to S39). What it changes for the chip is in
+the section Release 1.5. Figures in the later sections name the run they
 come from; those of release 1.0 (S04 to S10) describe its floorplan, pins,
-grid and clocking, which release 1.4 keeps at both grades.
+grid and clocking, which release 1.5 keeps at both grades.
+
+Release 1.5
+-----------
+
+Release 1.5 mends a fault of departure timing that releases 1.0 to 1.4
+have: a stream whose gaps are 8 lost an issue slot, and with it 2 ticks for
+good, when four departures of its lane fell between two of its own, when a
+context access made its lane withhold a slot ahead of it, or, in random
+traffic, when a key that waited in the reinsert queue fell due just as the
+stream came back, so the words of its lane left later and later while the
+lane was not backlogged. Such a stream now keeps its slot, and the lane's
+output queue restores the (time, stream) order (*Burnet-TXS
+specification*, sections Operations and the issue rules, Context access and
+Port merge). Both levels are laid out anew at both grades on release 1.0's
+outlines, pins, pin order and pin shapes. What changes for the chip:
+
+- Nothing at the pins or in the register map. A departure is popped at
+  most 32 ticks before its time, and only once the departure 30 places
+  before it in its lane has been presented (26 before).
+- A stream of gap 8 in a lane whose timebase was loaded with a later time
+  keeps the lead that the load took until the port is armed again, and the
+  departures of its lane that follow it can leave late (*Burnet-TXS
+  interface*, row ``tsu_start`` while a port is armed).
+- Every view of both levels is new at both grades (``make handoff``,
+  ``make handoff-1g25``). The partition's M5 straps at 1.15 GHz now stand at
+  the grade's pitch of 2.7 um, inside the partition; its pins and M6 supply
+  pins are unchanged.
+- The partition holds about 9,600 more synthesized cells than release
+  1.4's (44,621 at 1.15 GHz, S37), for the sorted output queues and the
+  compares of the called-back slot, at the same outline.
+- The supply current: the workload draws 214.2 mW in each partition at 1.15
+  GHz and 224.4 mW at 1.25 GHz (S37); the top with its six partitions
+  draws 1,301.0 mW at 1.15 GHz and 1,364.4 mW at 1.25 GHz (S38).
+- Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
+  SLVT cells make up at most 20.0% of the partition's logic and clock cells
+  and 6.2% of the top's (at most 25% at each level).
+
+The 1.25 GHz grade's top of release 1.5:
+
+.. image:: images/burnet_txs_1g25.png
+   :width: 400
+   :alt: routed burnet_txs top level of release 1.5 at 1.25 GHz
 
 Release 1.4
 -----------
@@ -38,12 +80,6 @@ shapes. What changes for the chip:
 - Threshold voltages: at 1.15 GHz no SLVT cell, as released; at 1.25 GHz
   SLVT cells make up 19.2% of the partition's logic and clock cells and
   7.0% of the top's (at most 25% at each level).
-
-The 1.25 GHz grade's top:
-
-.. image:: images/burnet_txs_1g25.png
-   :width: 400
-   :alt: routed burnet_txs top level of release 1.4 at 1.25 GHz
 
 Release 1.3
 -----------
@@ -720,13 +756,14 @@ supported.
 Items not signed off
 --------------------
 
-Both partitions of release 1.4 are signed off (S32, SIGNOFF PASS at 1.15 and
-at 1.25 GHz). Neither top is, and neither can be while the sign-off
-command's ``ir`` row stands. At 1.15 GHz every other check of the top passed
-(S33, and ``levels`` in S35), and at 1.25 GHz every other check passed
-(S34: SIGNOFF OPEN). The project's own
-checks passed but for the flat timing of the grade's partition alone (R20).
-The release bars were not run on release 1.4. Release 1.4 goes out with
+No level of release 1.5 is signed off. Each partition's sign-off run
+failed on ``mutants`` alone (S37), whose bars the testbench then met with
+the function checks run again (S39), so no single run shows every check.
+Neither top can be signed off while the sign-off command's ``ir`` row
+stands; every check of layout, timing, power and rules passed at both
+grades (S38), and the function checks pass on the committed testbench
+(S39) but for the grade top's mutants, one short of the first bar. The project's own checks pass at both grades (R22).
+The release bars were not run on release 1.5. Release 1.5 goes out with
 the ``ir`` item open, as every earlier release did.
 
 .. list-table::
@@ -737,8 +774,14 @@ the ``ir`` item open, as every earlier release did.
      - Reason
    * - Static IR drop by the sign-off command
      - top, both grades
-     - A tool row, for the reason given under Power: it read 8.42% (VDD) and
-       7.33% (VSS) at 1.15 GHz (S33) and 8.83% and 7.69% at 1.25 GHz (S34),
-       each at a partition's exact centre. The project's own check stands in
-       and meets the top's share and the sum: 2.032% and 2.652% at 1.15 GHz,
-       2.133% and 2.484% at 1.25 GHz.
+     - A tool row, for the reason given under Power: it read 8.44% (VDD) and
+       7.35% (VSS) at 1.15 GHz and 8.84% and 7.70% at 1.25 GHz (S38), each
+       at a partition's exact centre. The project's own check stands in and
+       meets the top's share and the sum: 2.033% and 2.366% at 1.15 GHz,
+       2.134% and 2.485% at 1.25 GHz.
+   * - Mutants in one sign-off run
+     - both levels, both grades
+     - S37 and S38 ran the testbench of commit 11a4034, which caught 25 of
+       30 drawn mutants; S39 ran the function checks again on the committed
+       testbench, which meets the bars at both partitions and the 1.15 GHz
+       top; the grade's top stays one short of the first bar (25 of 30).

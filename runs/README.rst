@@ -545,3 +545,61 @@ OCV and the specification's uncertainty unless a record says otherwise.
      -
      -
      -
+   * - R22
+     - both, both grades
+     - release 1.5 laid out from the called-back slot, to GDS: partition
+       +12.85 / +20.72 ps, tops met in the functional mode, flat timing 32
+       of 32 at both grades (``r22_release_1.5_layouts.rst``)
+     - +12.85 / +20.72
+     - 0
+     - +11.93 / +12.37 (partition)
+     - 0
+     - 0
+     - 30,915 / 327,613 (die)
+   * - S36
+     - txs_port, both grades
+     - sign-off on the first form's partitions: SIGNOFF FAIL on ``ir``,
+       ``clocks`` and ``mutants`` at 1.15 GHz, on ``mutants`` at 1.25 GHz
+       (``s36_release_1.5_signoff.rst``)
+     -
+     -
+     -
+     -
+     -
+     - 30,915 (die)
+   * - S37
+     - txs_port, both grades
+     - sign-off with ``--record`` on R22: SIGNOFF FAIL on ``mutants`` alone,
+       27 and 28 checks passing
+     - +6.2 / +25.3
+     - 0
+     - +11.8 / +12.4
+     - 0
+     - 0 judged
+     - 30,915 (die)
+   * - S38
+     - burnet_txs, both grades
+     - sign-off with ``--record`` on R22: SIGNOFF FAIL at 1.15 GHz, 26
+       checks passing, ``mutants`` on the older testbench and ``levels``
+       failing; at 1.25 GHz, 24 passing, ``bench``, ``coverage``,
+       ``gatesim`` and ``mutants`` failing on the ``random`` run's reset
+       race at 800 ps, and ``levels``; ``ir`` open as the tool row at both
+       (``s36_release_1.5_signoff.rst``)
+     - met (latches at 0)
+     - 0
+     - +20.1 / +3.9
+     - 0
+     - 0 judged
+     - 327,613 (die)
+   * - S39
+     - both levels, both grades
+     - the function checks (bench, coverage, gate-level runs, mutants)
+       again on the testbench of 86d1ce7: pass at the partitions (26 of
+       30, 17 of 20) and the 1.15 GHz top (26 of 30, 15 of 20); the grade's
+       top misses the first mutant bar by one (25 of 30)
+     -
+     -
+     -
+     -
+     -
+     -
